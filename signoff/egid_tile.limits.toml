@@ -1,0 +1,33 @@
+# egid_tile limits
+
+kind = "block"
+kit = "asap7"
+# twice the tile estimate of 26,000 cells
+cells = 52000
+
+[limits]
+# tile share of the 3% static drop, the top has 2.5%
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# functional clock
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.96
+uncertainty_ns = [0.008, 0.029]
+
+# scan shift at 200 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.029]
+
+# pair in to score out
+[[goal]]
+figure = "bench_tile_latency_cycles"
+max = 15
