@@ -1,0 +1,30 @@
+{
+  "top": "egid_tile",
+  "files": [
+    "rtl/egid_pkg.sv",
+    "rtl/egid_icg.sv",
+    "rtl/egid_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.96, "target_ns": 0.96}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "egid_tile_tb",
+    "files": ["tb/egid_tile_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=random +case=tests/cases/tile_random.txt",
+      "+test=corner +case=tests/cases/tile_corner.txt",
+      "+test=reload +case=tests/cases/tile_reload.txt"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/egid_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/egid_tile/config.tcl", "sdc": ["constraints/egid_tile_func.sdc"]},
+  "goal": {"figure": "bench_tile_latency_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

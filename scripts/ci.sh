@@ -1,0 +1,40 @@
+#!/usr/bin/env bash
+# CI checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+# run one named check and count it
+check() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "--- $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+}
+
+# model and cases
+check model_tests python3 -m unittest discover -s model -p 'test_*.py'
+check cases_current python3 model/gen_cases.py --check
+
+# function checks by the sign-off command
+check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
+check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
+
+echo "failed checks:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,39 @@
+include = "signoff/egid.limits.toml"
+design = "designs/egid.json"
+
+[files]
+synth = "build/egid/synth/netlist.v"
+def = "build/egid/final/final.def"
+gds = "build/egid/final/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egid_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egid_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "egid_tile"
+lef = "build/egid_tile/views/egid_tile.lef"
+gds = "build/egid_tile/final/final.gds"
+lib = { slow = "build/egid_tile/views/egid_tile_SS.lib", typical = "build/egid_tile/views/egid_tile_TT.lib", fast = "build/egid_tile/views/egid_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
