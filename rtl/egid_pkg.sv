@@ -3,7 +3,7 @@
 package egid_pkg;
 
   // ensemble size
-  localparam int NUM_TREES = 12;
+  localparam int NUM_TREES = 16;
   localparam int NODES_PER_TREE = 7;
   localparam int LEAVES_PER_TREE = 8;
   localparam int LOAD_WORDS_PER_TREE = 6;
@@ -37,5 +37,14 @@ package egid_pkg;
   // configuration opcodes, bits 61:60 of a configuration header
   localparam logic [1:0] OPCODE_WRITE = 2'b00;
   localparam logic [1:0] OPCODE_LOAD = 2'b01;
+
+  // top partition
+  localparam int NUM_COLUMNS = 4;
+  localparam int EVENT_INFO_WIDTH = 24;
+  localparam int LOAD_WORDS = 128;
+  localparam int TIMEOUT_CYCLES = 512;
+
+  // rst_n register stages inside a tile ahead of its own registers
+  localparam int TILE_RESET_DEPTH = 1;
 
 endpackage
