@@ -106,6 +106,9 @@ the header's count have been accepted after it. An event with a count of 0 is
 complete at its header. An event holds at most 128 tracks and 24 clusters.
 Item words past those numbers (up to the count) are accepted and dropped, and
 every candidate word of the event carries the overflow flag of that stream.
+The flag is set by the arrival of the 129th track or 25th cluster word, not by
+the count alone, so an event closed early by a header before that word carries
+no overflow flag.
 
 A header word (event or configuration) that arrives while the current event
 on that stream is still short of its count closes that event with the items
@@ -126,16 +129,22 @@ bunch-crossing numbers are equal, the two form one event. When they differ,
 the older of the two is dropped, and its slot is freed once the event is
 complete on its stream. Age is counted on the orbit of 3564 crossings: with
 ``d = (a - b)`` taken into 0 to 3563 by adding 3564 when negative, number
-``a`` is newer than ``b`` when ``0 < d < 1782``, and older otherwise.
+``a`` is newer than ``b`` when ``0 < d < 1782``, and older when
+``d > 1782``. Two numbers exactly half an orbit apart (``d = 1782``) are
+ambiguous, and the track event is dropped.
 
-The numbers of dropped track events and dropped cluster events since the
-last event started are counted, each saturating at 15. Both counts go into
-every candidate word of the next event that starts, and are then cleared.
+Dropped track events and dropped cluster events are counted separately,
+each count saturating at 15. When two events are paired, both counts go into
+every candidate word of the paired event and are then cleared, so an event
+reports the events lost between it and the previous paired event in stream
+order.
 
 While a load command waits (see below), a cluster event ahead of it whose
 track header has not arrived for 512 consecutive cycles, with no track event
-waiting, is dropped and counted as if a newer track header had shown the
-mismatch. The timeout lies above the largest offset between the streams that
+waiting, is dropped. The 512 cycles are counted from the later of the load
+command's acceptance and the cluster event reaching the head of its queue, and
+restart whenever a track event is waiting. Such an event is counted as if a
+newer track header had shown the mismatch. The timeout lies above the largest offset between the streams that
 the regionizer produces (see `Latency and throughput`_).
 
 Configuration
@@ -307,7 +316,12 @@ pending configuration packet and the lost-event counts. Both ready outputs
 fall before any register behind them enters reset, and rise only in the cycle
 after every register behind them, the tiles included, has left reset. Words
 accepted after ``rst_n`` falls and before ready falls belong to events that
-the reset drops.
+the reset drops. Ready falls at most four rising edges after ``rst_n`` falls
+(two synchronizer stages, the clear of the ready register, and one edge for
+an ``rst_n`` edge that misses the first), which is also the longest window in
+which a word can still be accepted. ``rst_n`` must be held low for at least
+two cycles with ``clk`` running. The exact edges are given in the interface
+description, section Reset.
 
 Latency and throughput
 ----------------------
@@ -325,3 +339,326 @@ Pass-through bus
 ----------------
 
 ``pass_out`` is ``pass_in`` delayed by two cycles. It has no reset.
+
+Floorplan
+---------
+
+The sizes in this section and the three after it rest on the planned tile of
+about 26,000 cells and about 3,300 um2 of cell area. They are estimates until
+the first synthesis gives the tile's area, and the outline is fixed from that
+area at RTL freeze.
+
+The die is a rectangle with two rows of four tiles, north and south of a
+central spine. The spine holds the memories, the feeders, the configuration
+decoder, the scheduler, the argmax and the pass-through stages. Every tile
+faces the spine with its pins. The streams and ``pass_in`` enter on the west
+edge, and the candidates and ``pass_out`` leave on the east edge.
+
+Tile outline
+~~~~~~~~~~~~
+
+=====================  ==============================  ====================================
+item                   value                           from
+=====================  ==============================  ====================================
+cell area              about 3,300 um2 (estimate)      26,000 cells
+utilization            58%                             starting target
+area needed            5,690 um2                       3,300 / 0.58
+core                   about 80 x 72 um                aspect 0.9, whole sites and row
+                                                       pairs
+outline                about 82.2 x 74.2 um            core plus a 1.08 um margin
+pins                   190, on M5                      55 um of the pin edge at 0.288 um,
+                                                       ``clk`` at the middle
+orientation            north row R0, south row MX      pin edge toward the spine
+=====================  ==============================  ====================================
+
+At RTL freeze the core is sized again from the synthesized cell area at 58%,
+counting every flip-flop as its scan flop. Inside a tile the input registers
+sit at the pin edge, the feature pipeline runs along the centre line away from
+it, and the feature registers form a central column of bit-ordered slices. The
+trees fill both halves, and the score registers sit in slices next to the
+output pins.
+
+Die
+~~~
+
+The edge bands are 15 um wide and lie outside the tile columns, so the spine
+under each tile column is free for that column's macros. The bands hold cells
+only where they meet the spine.
+
+==========  ===========================================================  ==========
+size        sum                                                          value
+==========  ===========================================================  ==========
+width       2 x 15 (edge bands) + 4 x 82.2 (tiles) + 3 x 2 (channels)    365 um
+height      2 x 74.2 (tiles) + 48 (spine)                                196 um
+==========  ===========================================================  ==========
+
+The channels between the tiles of a row are 2 um wide, which with the tiles'
+own margins puts 4.2 um between tile cores, well under the 10 um limit. They
+hold no cells and carry only power straps.
+
+Spine height
+~~~~~~~~~~~~
+
+Three needs bound the height of the spine, and the long horizontal buses
+decide it.
+
+=============================================  ====================================  ========
+need                                           basis                                 height
+=============================================  ====================================  ========
+tallest macro with rows above and below        33.6 um (``u_cluster_buf``) plus at   44.4 um
+                                               least 20 rows (5.4 um) on each side
+                                               for the tile-facing registers and
+                                               repeaters
+west pins                                      408 pins, alternating on M4 and M6,   39.2 um
+                                               three tracks apart
+long buses across the middle of the spine      about 480 nets on M6 at 64 nm pitch   48 um
+                                               (pass-through 256, track write bus
+                                               80, cluster broadcast 70, load bus
+                                               40, argmax and control 30), 64% of
+                                               the 750 tracks
+=============================================  ====================================  ========
+
+M6 carries these buses because the macros block M1 to M4. At 48 um the spine
+has 365 x 48 = 17,500 um2, of which the macros take 2,500 um2. The top's own
+15,000 cells take roughly 2,500 um2 (estimate, counting its larger share of
+flip-flops), so the spine is sized by its macros, pins and buses rather than
+by its cells.
+
+======  ==========================================================  =====
+edge    ports                                                       pins
+======  ==========================================================  =====
+west    both streams (132), ``pass_in`` (256), ``scan_in`` (16),    408
+        ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` (4)
+east    candidates (66), ``pass_out`` (256), ``scan_out`` (16)      338
+======  ==========================================================  =====
+
+The stream and pass-through pins use M4 and M6 on the spine's stretch of the
+west and east edges.
+
+Memories
+~~~~~~~~
+
+=========================  ======================  ===============  ==================
+instance                   macro                   size (um)        place
+=========================  ======================  ===============  ==================
+``u_track_bank_0`` .. _7   ``fakeregfile_64x64``   8.36 x 28.0      bank k in column
+                                                                    k mod 4
+``u_cluster_buf``          ``fakeregfile_128x64``  8.36 x 33.6      column 0
+``u_tree_mem``             ``fakeram7_128x64``     16.72 x 21.6     column 1
+=========================  ======================  ===============  ==================
+
+Each macro has its signal pins on M4 along one vertical edge, so it is placed
+in R0 (pins west) or MY (pins east). Every macro keeps at least 14 um of
+standard-cell rows on its pin side, because shorter rows beside a macro get no
+tap cells, and its inputs need about 50 ps of hold buffering at every corner.
+
+Spine zones
+~~~~~~~~~~~
+
+Each column's stretch of spine lies under tiles k and k + 4, so banks k and
+k + 4 sit next to the tiles they feed.
+
+============  ==========  ==================================  ===============================  =================================
+zone          x (um)      macros                              macro width + 14 um rows         other contents
+============  ==========  ==================================  ===============================  =================================
+west band     0 to 15     none                                                                 west pins, synchronizer, ready
+                                                                                               registers, pass-through stage 1
+column 0      15 to 99    ``u_cluster_buf``, banks 0 and 4    25.1 + 42 = 67.1 of 84.2         stream feeders, configuration
+                                                                                               decoder, scheduler
+column 1      99 to 183   ``u_tree_mem``, banks 1 and 5       33.4 + 42 = 75.4 of 84.2         load sequencer, middle of the
+                                                                                               load bus, reset root
+column 2      183 to 268  banks 2 and 6                       16.7 + 28 = 44.7 of 84.2         argmax halves
+column 3      268 to 350  banks 3 and 7                       16.7 + 28 = 44.7 of 82.2         argmax final stage, running best,
+                                                                                               candidate registers
+east band     350 to 365  none                                                                 east pins, pass-through stage 2
+============  ==========  ==================================  ===============================  =================================
+
+Every column also holds its bank read registers, the registers that drive its
+two tiles, the first argmax stage for its two tiles, a reset leaf and a
+broadcast repeater stage, in the rows above and below its macros. The 256
+flops of each pass-through stage are placed by script in bit order matching
+the pin order, inside their band, and the bus between the two bands runs on M6
+with repeaters.
+
+Tiles route on M1 to M6. The top routes signals up to M7 and uses M8 and M9
+for power.
+
+Clocking
+--------
+
+``clk`` is the only clock, at 960 ps in the functional mode and 5.0 ns in scan
+shift. The setup uncertainty is 29 ps and the hold uncertainty 8 ps.
+
+The clock enters at the west edge at the spine's mid-height. A trunk with no
+loads carries it to the middle of the spine (x = 182 um), and from there
+branches of equal delay run to a tap in each column and in each edge band. Each
+branch is matched to the longest, 175 um. At the planning figure of about
+50 ps for 100 um of repeated wire, the trunk takes about 91 ps, each branch
+about 87 ps and a column's local tree about 40 ps, so the top's insertion delay
+is about 220 ps (estimate). A trunk from west to east would instead put the
+west port registers about 80 ps ahead of the mean arrival.
+
+==========  ========  ====================
+tap         x (um)    from x = 182 um (um)
+==========  ========  ====================
+west band   7.5       175
+column 0    56        126
+column 1    140       42
+column 2    224       42
+column 3    309       126
+east band   357.5     175
+==========  ========  ====================
+
+The taps arrive within 20 ps of one another, which keeps every port register
+well within the 30 ps of the mean arrival that the sign-off clocks check
+allows at ASAP7. Each
+tile's ``clk`` pin sits at the middle of its pin edge and is fed by its own
+branch, shorter than the branch to the column's spine registers by the tile's
+insertion delay, so that the tile's registers see the edge together with the
+spine's. Where that delay exceeds the column's local tree, the tile's branch
+leaves before the tap. Both clock pins of a register file take ``clk``. Flat
+timing over both levels checks the result at SS and FF, and the project's
+clock latency and skew script reports each tap and each tile.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is the part of the cycle spent outside the partition, counted
+from the mean clock arrival at its registers. The inside share is
+960 - 29 - budget. The top's port paths need a clock-to-output of about 70 ps
+or a setup of 30 to 50 ps (scan flop, LVT, SS), plus up to 60 um of wire and a
+buffer, about 120 ps in all. The ready registers also decode the offered word
+(about 100 ps more), because a load command must take ``clu_ready`` low in the
+next cycle.
+
+====================  ==========  ============  =====================================
+top ports             budget      inside share  register
+====================  ==========  ============  =====================================
+stream inputs         380 ps      551 ps        feeder and ready registers, west band
+ready outputs         380 ps      551 ps        ready registers, west band
+candidate outputs     430 ps      501 ps        candidate registers, east of column 3
+``pass_in``           480 ps      451 ps        stage 1, west band
+``pass_out``          480 ps      451 ps        stage 2, east band
+====================  ==========  ============  =====================================
+
+The minimum delay is 0 ps at every top port, since the neighbors give no hold
+figure.
+
+Every tile input goes straight to a register and every tile output comes
+straight from one, so the tile's side of a path across its boundary is short,
+and most of the 931 ps left after uncertainty belongs to the top. The tile's
+input and output delays are both 600 ps, with a minimum of 0 ps.
+
+=============================  ==============================================  ===================================
+path                           top's side (600 ps)                             tile's side (331 ps)
+=============================  ==============================================  ===================================
+spine register to tile input   clock-to-output 70, up to 90 um of wire and     wire under 10 um, setup 45: about
+                               the broadcast fan-out 80 to 130: about 150 to   60 ps
+                               200 ps
+tile output to first argmax    wire up to 50 um 25, compare of valid, score    clock-to-output 70, output buffer
+stage                          and index with select 200, setup 45: about      20: about 90 ps
+                               270 ps
+=============================  ==============================================  ===================================
+
+The tile keeps more than three times what its side needs, which covers its
+own skew around the mean arrival and the derates, and the top keeps twice what
+its longest side needs. The tile keeps its 600 ps budgets in scan shift, scan ports
+included. The top's scan ports get 2.5 ns in and out, half the 5.0 ns shift
+period. ``scan_en`` and ``test_mode`` are constant in each timing mode.
+
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` reaches the last register five stages after the pin. The ready
+registers are cleared from the synchronizer output, a cycle before any column
+leaf asserts, and are released by a copy of the last stage kept in the west
+band. The edges at the ports are in egid interface, section Reset.
+
+=======  ==============================  =============  ===============================================
+stage    register                        place          drives
+=======  ==============================  =============  ===============================================
+1, 2     synchronizer (``egid_sync``)    west band      reset root, ready registers
+3        reset root                      middle of      four column leaves, the ready release copy
+                                         the spine
+4        column leaf                     each column    the column's top logic, ``rst_n`` of tiles k
+                                                        and k + 4
+5        tile reset register             each tile      the tile's logic
+=======  ==============================  =============  ===============================================
+
+Each stage has a full cycle for its wire and buffer tree, since the root lies
+at most about 185 um from the synchronizer and each leaf at most 125 um from
+the root.
+
+Power
+-----
+
+Each tile carries its own grid: M1 and M2 rails on the rows, M5 and M6 straps,
+and its supply pins on M6 across the whole tile. The top has a mesh on M8 and
+M9, which drops through M7 onto the tiles' M6 pins. In the spine, M1 and M2
+rails and M5 straps connect the rows and the macros' M4 supply stripes, with
+via stacks up to M8.
+
+The static IR limit of 3% is shared between the levels, because the drop
+inside a tile adds to the drop of the top's mesh at that tile's pins.
+
+=======  =======  ============
+level    share    at 0.63 V
+=======  =======  ============
+tile     0.5%     3.2 mV
+top      2.5%     15.8 mV
+sum      3.0%     18.9 mV
+=======  =======  ============
+
+The top takes the larger share because it carries every tile's current, and
+because the ten macros put 32 mW, about 51 mA, into the 0.0175 mm2 spine
+(1.8 W/mm2). The top's drop is computed with source points over the spine in
+every column.
+
+===========================  =====  ==========  =====
+macro                        count  each        total
+===========================  =====  ==========  =====
+``fakeregfile_64x64``        8      3 mW        24 mW
+``fakeregfile_128x64``       1      4 mW        4 mW
+``fakeram7_128x64``          1      4 mW        4 mW
+===========================  =====  ==========  =====
+
+The node and setting registers of a tile change only during a load, so their
+clocks are gated by load word and stay still while pairs flow. Clock gates are
+ICG cells behind ``egid_icg``.
+
+Cells are LVT by default. SLVT is used only on paths that need it and for at
+most 35% of the cells at each level, and RVT where slack allows, to save
+leakage. A project script checks the SLVT share of each level.
+
+Test
+----
+
+Every register is a scan flop. No ASAP7 scan flop has an asynchronous reset,
+so the reset is synchronous throughout. The memories are not in the chains.
+Shift runs at 200 MHz with ``scan_en`` and ``test_mode`` high. Capture runs at
+the shift clock with ``scan_en`` low and ``test_mode`` high, so the functional
+mode's timing covers its paths. ``test_mode`` drives the test enable of every
+clock gate, and ``scan_en`` reaches every scan flop through a buffer tree.
+
+Each tile has two chains and the top has sixteen. Top chain k begins at
+``scan_in[k]`` with a segment of top registers, continues through chain
+k mod 2 of tile k div 2, and ends at ``scan_out[k]``. The two chains of a tile
+differ in length by at most one flop, and the top's segments are sized so that
+the sixteen chains do too.
+
+====  ==========================  ==========================
+tile  top chain through chain 0   top chain through chain 1
+====  ==========================  ==========================
+0     0                           1
+1     2                           3
+2     4                           5
+3     6                           7
+4     8                           9
+5     10                          11
+6     12                          13
+7     14                          15
+====  ==========================  ==========================
+
+ASAP7 scan flops have only an inverted output, so each flop inverts the bit it
+passes on. A bit shifted through a chain of n flops leaves inverted when n is
+odd, and the scan shift simulation expects that for every chain.

@@ -1,0 +1,180 @@
+egid design review
+==================
+
+Before design work the architecture was checked against the requirements
+alone. Concrete cases were worked through it step by step: area and pin counts
+against the floorplan, timing budgets across the tile boundary and the
+corners, the clock and power plans, and the block's own hazards. Only faults
+that a failing case shows are listed. Rows 1 to 11 come from that check, and
+rows 12 to 16 are cases found after the plan was fixed, handled the same way.
+Every fix is now part of the specification or of the interface document.
+
+The status says "planned" until the covering test or run has passed on the
+current design. No cover has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 22 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - With every event scored in a fixed 384 cycles, an event of one track
+       and one cluster that follows a full event gives its last candidate 448
+       cycles after its last word.
+     - high
+     - An event issues max(1, ceil(T / 8)) groups for each cluster, so the
+       worst case over all pairs of event sizes is 405 cycles.
+     - Top bench run ``workload`` and its ``event_latency_cycles`` figure
+     - planned
+   * - 2
+     - A load command right behind an event's clusters, while that event's
+       tracks are still arriving, stops both streams for good: the event
+       waits for the load and the load for the event.
+     - high
+     - The order on the cluster stream decides. A load waits only for events
+       whose cluster header came before it, and track words keep flowing.
+     - Top bench run ``config``
+     - planned
+   * - 3
+     - An end-of-event mark cannot frame an event with no clusters, and after
+       a reset in mid-event the streams pair the wrong remainders from then
+       on.
+     - high
+     - Each event opens with a header holding its bunch-crossing number and
+       item count (0 allowed). Feeders drop words until the next header after
+       a reset. Events pair by number, and the older of two is dropped and
+       counted.
+     - Top bench runs ``framing`` (empty events on each stream) and
+       ``reset`` (reset in mid-event, realigned at the next header)
+     - planned
+   * - 4
+     - Tiles 1 and 4 tie at the best score. Comparing valid and score alone
+       keeps track 8g + 4, where the lowest index, 8g + 1, should win.
+     - medium
+     - The argmax carries the 3-bit tile index and compares valid, score and
+       lower index at every stage. The running best is replaced only by a
+       strictly higher score.
+     - Top bench run ``ties``
+     - planned
+   * - 5
+     - Writes to image 0 that follow a load of image 0 land while the load
+       waits, so it copies the new ensemble or a mix, and writes during the
+       copy meet its reads on the single port.
+     - medium
+     - ``clu_ready`` is low from the cycle after a load command until its
+       copy has finished. Writes accepted before the command finish first.
+     - Top bench run ``config``, with writes to the loaded image right after
+       the command
+     - planned
+   * - 6
+     - Ready rises as soon as the synchronizer releases, while the feeders
+       are still held by the reset tree, and a word sent in that cycle is
+       lost.
+     - medium
+     - Each ready register is released by the last stage of the reset tree,
+       tiles included, and rises one cycle after it.
+     - Top bench run ``reset``, a transfer on each stream in the first cycle
+       that ready is high
+     - planned
+   * - 7
+     - Ready stays high while ``rst_n`` is synchronized and distributed, and
+       up to four words a stream are accepted and lost under no stated rule.
+     - low
+     - The edges at which ready falls are stated, and words accepted before
+       then belong to events that the reset drops (egid interface, section
+       Reset).
+     - Top bench run ``reset``, reset in mid-traffic
+     - planned
+   * - 8
+     - Back-to-back full events queue behind one another, so a latency taken
+       over them grows by 256 cycles an event and says nothing about the
+       410-cycle limit.
+     - low
+     - ``event_latency_cycles`` comes from the 468-cycle workload only, and
+       ``event_cycles`` from the back-to-back run.
+     - Top bench runs ``workload`` and ``backtoback``
+     - planned
+   * - 9
+     - The west zone of the spine needed 41.8 um of macro width in 40 um,
+       and the end columns left 7.3 um between bank pin edges, too little
+       for tapped rows and the hold buffers of about 290 pin nets.
+     - medium
+     - The spine is laid out by column, the tree memory moves to column 1,
+       every register file keeps 14 um of rows on its pin side, and the
+       spine is 48 um tall.
+     - The floorplan check script and the top's placement run
+     - planned
+   * - 10
+     - A clock trunk run from west to east puts the west port registers
+       about 80 ps ahead of the mean arrival and the east ones about 90 ps
+       behind, far outside the port skew limit.
+     - medium
+     - The trunk carries no loads to the middle of the spine and branches
+       there with equal delay to a tap in each column and both edge bands,
+       at most 20 ps apart.
+     - Sign-off check ``clocks`` at SS and FF, and the clock latency and
+       skew script over both levels (to be written)
+     - planned
+   * - 11
+     - The spine holds 32 mW of macros in about 0.0175 mm2, and every tile's
+       current also passes through the top's mesh, so the top's drop is
+       several times a tile's, and the first split of the 3% limit gave the
+       top too small a share.
+     - medium
+     - The limit is shared as 0.5% inside a tile and 2.5% in the top, with
+       source points over the spine in every column.
+     - Sign-off check ``ir`` at both levels
+     - planned
+   * - 12
+     - Near the wrap of the bunch-crossing number (3563 followed by 0), a
+       plain comparison calls the newer event older and drops the wrong one.
+     - medium
+     - Age is taken modulo the 3564-crossing orbit, and a number is newer
+       when it leads by less than half an orbit.
+     - Top bench run ``framing``, with a lost event at the wrap on each
+       stream
+     - planned
+   * - 13
+     - A load waits behind a cluster event whose tracks never arrive, and
+       ``clu_ready`` stays low for good.
+     - high
+     - While a load waits, a cluster event ahead of it with no track header
+       for 512 cycles, and no track event waiting, is dropped and counted.
+     - Top bench run ``config``
+     - planned
+   * - 14
+     - After power-up, or a reset in the middle of a load's copy, the tiles
+       hold an undefined or half-copied ensemble, yet their candidates look
+       normal.
+     - high
+     - Reset clears a loaded mark. Until a load finishes, every candidate
+       carries ``not_loaded`` with no match.
+     - Top bench runs ``reset`` and ``notloaded``, and the four-state reset
+       simulation
+     - planned
+   * - 15
+     - When an event's words may arrive anywhere in its 468-cycle period, a
+       full event that ends late delays the next one, and a full event sent
+       early in the next period gives its last candidate about 660 cycles
+       after its last word.
+     - medium
+     - The regionizer sends every word of an event within 200 cycles of the
+       start of its period, as the specification states, which bounds the
+       latency at 405 cycles.
+     - Top bench run ``workload``, which places words up to that limit
+     - planned
+   * - 16
+     - Ready cleared from the end of the reset tree stays high for cycles in
+       which the feeders are already in reset, and a word accepted then
+       vanishes.
+     - medium
+     - Ready is cleared from the synchronizer output, one cycle before any
+       leaf of the tree asserts, and held low until the last stage releases.
+     - Top bench run ``reset`` and its check that ready is low whenever
+       logic behind it is in reset
+     - planned

@@ -1,0 +1,535 @@
+egid interface
+==============
+
+egid has one clock, ``clk``, and no register bus. The regionizer feeds it a
+track stream and a cluster stream, each 64 bits wide with valid and ready, and
+egid sends one 64-bit candidate word for each cluster east to the next stage.
+Configuration travels in-band on the cluster stream. A 256-bit bus passes
+through from west to east. Eight copies of the hardened scoring tile
+``egid_tile`` sit inside, and their ports are given here as well, because the
+tile is verified and signed off on its own.
+
+The word formats, the arithmetic and the ordering rules are in the
+specification (sections Streams and words to Reset). This document gives what
+you see at the pins, cycle by cycle, and what happens wherever two requests can
+meet on one address or resource.
+
+Top ports
+---------
+
+Every signal is sampled or launched on the rising edge of ``clk``. A budget is
+the part of the 960 ps cycle that is spent outside egid, counted from the mean
+clock arrival at egid's registers. The minimum input and output delay is 0 ps
+at every port. Every output comes straight from a register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 6 7 10 14 49
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - 960 ps in the functional mode, 5.0 ns in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - asynchronous
+     - Active-low reset, synchronized inside (see `Reset`_)
+   * - ``trk_valid``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps in
+     - A word is offered on ``trk_data``
+   * - ``trk_data``
+     - in
+     - 64
+     - ``clk``
+     - 380 ps in
+     - Event header or track word
+   * - ``trk_ready``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps out
+     - egid takes the offered track word at the next edge
+   * - ``clu_valid``
+     - in
+     - 1
+     - ``clk``
+     - 380 ps in
+     - A word is offered on ``clu_data``
+   * - ``clu_data``
+     - in
+     - 64
+     - ``clk``
+     - 380 ps in
+     - Event header, cluster word, configuration header or configuration data
+   * - ``clu_ready``
+     - out
+     - 1
+     - ``clk``
+     - 380 ps out
+     - egid takes the offered cluster word at the next edge
+   * - ``cand_valid``
+     - out
+     - 1
+     - ``clk``
+     - 430 ps out
+     - A candidate word is on ``cand_data`` in this cycle
+   * - ``cand_data``
+     - out
+     - 64
+     - ``clk``
+     - 430 ps out
+     - Candidate word, held between candidates
+   * - ``cand_last``
+     - out
+     - 1
+     - ``clk``
+     - 430 ps out
+     - High with the last candidate of an event
+   * - ``pass_in``
+     - in
+     - 256
+     - ``clk``
+     - 480 ps in
+     - Regionizer to jet finder
+   * - ``pass_out``
+     - out
+     - 256
+     - ``clk``
+     - 480 ps out
+     - ``pass_in`` two cycles later, bit for bit
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - static in each mode
+     - High to shift, low to capture and in the functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - none
+     - static
+     - High in shift and capture, where it enables every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - 2.5 ns in, shift
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - 2.5 ns out, shift
+     - Scan chain outputs (the specification, section Test)
+
+The specification, section Floorplan, gives the die edge of each port.
+
+Input streams
+-------------
+
+A word is transferred at a rising edge at which valid and ready are both high.
+Ready comes from a register and does not depend on valid in the same cycle.
+Valid may rise and fall at any time, and egid reads the data only in a transfer
+cycle. You must not assume that ready stays high, or that it rises in a
+particular cycle. It is low in these cases:
+
+- during a reset, from edge A2 to edge R5 (see `Reset`_),
+- when no slot is free for a new event on that stream (see `Event slots`_),
+- on the cluster stream only, from the cycle after a load command is accepted
+  until the load's copy has finished (see `Load commands`_).
+
+Event slots
+~~~~~~~~~~~
+
+Each stream has four event slots. Every event holds one slot from the header
+that opens it, empty events included. A slot is freed after the event's last
+pair has been read from the banks or the cluster buffer, or, for an event that
+the pairing rule or the load timeout drops, once the event is complete on its
+stream. An event that issues no pairs frees its slots when it starts. Ready on
+a stream is high only when a header accepted in that cycle
+would find a free slot. Because a header may also arrive in mid-event and close
+the event, this holds whether or not the current event is complete, so an event
+is received only while some other slot is free. Four events can be held at
+once, but the newest of them pauses as soon as it takes the last free slot,
+until the oldest frees its own. All slots are free after a reset.
+
+A configuration packet takes no slot, but it waits behind ``clu_ready`` like
+any other word.
+
+Load commands
+~~~~~~~~~~~~~
+
+A load command accepted at edge n holds ``clu_ready`` low from the cycle after
+n until the copy has finished. The load first waits until every event whose
+cluster header came before it has issued its last pair and that pair has left
+the tiles. It then copies the 64 words of its image to all eight tiles, which
+takes at most 140 cycles. Track words keep flowing throughout. Events whose
+cluster header comes after the load start only after the copy and are scored
+with the new ensemble.
+
+Candidates
+----------
+
+egid sends one candidate word for each cluster kept, in cluster order, and one
+word with ``empty`` set for an event with no clusters. ``cand_valid`` is high
+for one cycle with each word, never more than one word a cycle, and there is no
+back-pressure. ``cand_last`` is high with the last word of an event and low in
+every other cycle. ``cand_data`` keeps the last word between candidates, and
+is undefined after a reset until the first candidate. Events leave in the
+order in which they start, and the words of two events never interleave.
+
+Under the regionizer's rule that every word of an event arrives within 200
+cycles of the start of its 468-cycle period, the last candidate of an event
+leaves at most 410 cycles after the event's last input word on either stream
+(the specification, section Latency and throughput).
+
+Pass-through bus
+----------------
+
+``pass_out`` is ``pass_in`` delayed by exactly two cycles. The bus has no reset
+and does not stop during a reset, so ``pass_out`` is undefined only for the
+first two cycles after power-up.
+
+Tile ports
+----------
+
+``egid_tile`` scores one pair a cycle. Every tile input goes straight to a
+register, and every output comes straight from a register. The budgets below
+are the tile's own, with a minimum of 0 ps. The top drives every tile input
+from a register in the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 6 7 10 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Clock, reached early by the tile's insertion delay
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - 600 ps in
+     - Synchronous active-low reset from the column's reset register
+   * - ``pair_valid``
+     - in
+     - 1
+     - ``clk``
+     - 600 ps in
+     - A pair is offered in this cycle
+   * - ``pair_track``
+     - in
+     - 64
+     - ``clk``
+     - 600 ps in
+     - Track word, as on ``trk_data``
+   * - ``pair_cluster``
+     - in
+     - 64
+     - ``clk``
+     - 600 ps in
+     - Cluster word, as on ``clu_data``
+   * - ``score_valid``
+     - out
+     - 1
+     - ``clk``
+     - 600 ps out
+     - The pair was valid and inside the loose window
+   * - ``score_value``
+     - out
+     - 12
+     - ``clk``
+     - 600 ps out
+     - Score, signed, defined only with ``score_valid``
+   * - ``load_valid``
+     - in
+     - 1
+     - ``clk``
+     - 600 ps in
+     - A load word is offered in this cycle
+   * - ``load_addr``
+     - in
+     - 7
+     - ``clk``
+     - 600 ps in
+     - Load address (the specification, section Load bus map)
+   * - ``load_data``
+     - in
+     - 32
+     - ``clk``
+     - 600 ps in
+     - Load word
+   * - ``scan_en``
+     - in
+     - 1
+     - ``clk``
+     - static in each mode
+     - High to shift
+   * - ``test_mode``
+     - in
+     - 1
+     - none
+     - static
+     - High in shift and capture
+   * - ``scan_in``
+     - in
+     - 2
+     - ``clk``
+     - 600 ps in
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 2
+     - ``clk``
+     - 600 ps out
+     - Chain outputs
+
+Pairs and scores
+~~~~~~~~~~~~~~~~
+
+A pair offered in cycle c (``pair_valid`` high, sampled at the edge that ends
+cycle c) gives its result in cycle c + ``TILE_LATENCY``, a constant of
+``egid_pkg`` of at most 15. In that cycle ``score_valid`` is high when the pair
+was valid and inside the loose window, and ``score_value`` holds its score. A
+pair with ``pair_valid`` low gives ``score_valid`` low. The tile carries no
+pair index, so the top matches results to pairs by this fixed latency.
+
+Load words
+~~~~~~~~~~
+
+A word with ``load_valid`` high writes the node, leaf or setting fields at
+``load_addr``, and addresses outside the map are ignored. The eight tiles
+receive the same words in the same cycles. A pair offered two or more cycles
+after the last load word is scored with the new values. The last pair that
+should use the old values must be offered at least ``TILE_LATENCY`` cycles
+before the first load word. Pairs inside that window are scored with a mix of
+old and new values, and the top never offers any.
+
+Tile reset
+~~~~~~~~~~
+
+The tile samples ``rst_n`` like any other input. When it is seen low at edge
+n, the tile's logic is reset at edge n + 1: every pair inside the tile is
+dropped, and ``score_valid`` is low until a pair offered after the reset comes
+out. The node, leaf and setting registers keep their values. A pair offered in the first cycle in which
+``rst_n`` is high again may or may not be scored, and every pair from the next
+cycle on is scored.
+
+State seen at the ports
+-----------------------
+
+There is no register bus. The state below is written only through the streams
+and is seen only through the candidates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - State
+     - Size
+     - After reset
+     - Changes
+   * - Tree memory, images 0 and 1
+     - 2 x 64 words of 64 bits
+     - Kept (undefined at power-up)
+     - A memory word is written when the high half of its pair of data words
+       is accepted. A load command accepted later copies it.
+   * - Tile node fields
+     - ``NUM_TREES`` x 7 x 16 bits in each tile
+     - Kept (undefined at power-up)
+     - Only during a load copy, from load addresses ``6t`` to ``6t + 3``
+   * - Tile leaves
+     - ``NUM_TREES`` x 8 x 8 bits in each tile
+     - Kept (undefined at power-up)
+     - Only during a load copy, from load addresses ``6t + 4`` and ``6t + 5``
+   * - Tile settings
+     - ``win_eta``, ``win_phi`` (12 bits), ``chi2_edge0`` to ``chi2_edge2``
+       (10 bits), ``hits_min0``, ``hits_min1`` (4 bits)
+     - Kept (undefined at power-up)
+     - Only during a load copy, from load addresses 96 to 98
+   * - Loaded mark
+     - 1 bit
+     - Clear
+     - Set when the last word of a load copy has been sent, cleared only by
+       reset. An event that starts while it is clear has ``not_loaded`` set
+       in every candidate, with ``match`` clear, track index 0 and score 0.
+   * - Lost-event counts ``lost_trk``, ``lost_clu``
+     - 4 bits each
+     - 0
+     - Each increments when an event of its stream is dropped by the pairing
+       rule or the load timeout, and stops at 15. Both are copied into every
+       candidate of the next event that is paired, and cleared when it pairs.
+   * - Pass-through stages
+     - 2 x 256 bits
+     - No reset
+     - Every cycle
+
+The loaded mark cannot change while an event is being scored, because a load
+waits for the events ahead of it and holds the later ones. Every candidate of
+one event therefore carries the same ``not_loaded`` value. Pairing and
+dropping both work on the oldest waiting events, so the counts of an event are
+the events of each stream that came between it and the previous kept event in
+stream order, and each drop is reported by exactly one event. Events dropped by
+a reset are not counted.
+
+Reset
+-----
+
+``rst_n`` passes a two-stage synchronizer and a registered distribution tree
+of three more stages (the specification, section Clocking). ``clk`` must run
+while ``rst_n`` is low, because no register has an asynchronous reset. Hold
+``rst_n`` low for at least two cycles. In the table, A0 is the first edge at
+which the synchronizer takes ``rst_n`` low, and R0 the first edge at which it
+takes it high again. When ``rst_n`` changes more than a setup time before an
+edge, that edge is A0 or R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Seen at the ports
+   * - A0, A1, A2
+     - A word offered while ready is high is still accepted. It belongs to an
+       event or packet that the reset drops.
+   * - after A2
+     - ``trk_ready`` and ``clu_ready`` are low.
+   * - after A3
+     - The tiles' ``rst_n`` pins are low.
+   * - after A4
+     - The top's logic is in reset. ``cand_valid`` and ``cand_last`` are low.
+   * - after A5
+     - The tiles' logic is in reset.
+   * - R0 to R5
+     - Ready stays low while every stage of the tree is released in turn. The
+       top's logic leaves reset at R4 and the tiles' at R5.
+   * - after R5
+     - ``trk_ready`` and ``clu_ready`` are high.
+   * - R6
+     - First edge at which a word can be transferred.
+
+At power-up the ready outputs are defined from A2 on and the candidate outputs
+from A4 on. A reset drops every event that has not given all its candidates,
+every waiting or running load, every configuration packet in progress and the
+lost-event counts, and it clears the loaded mark. Candidates keep leaving until
+A4, so an event that completes before A4 is whole, and an event cut by the
+reset ends without ``cand_last``. A memory word whose high half is accepted
+after ``rst_n`` falls, at A0 to A2, may or may not be written, so write it
+again after the reset. The tree memory otherwise keeps its contents, and a
+load command alone restores the ensemble.
+
+After the reset each stream drops every word until its first header. A header
+offered at R6 is accepted and opens the first event, or starts a configuration
+packet on the cluster stream. An event whose two headers fall on either side of
+a reset loses its first half with the reset, and the next pairing drops the
+second half and counts it, so the next event reports one lost event on the
+stream of that second half.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Feeder write and scheduler read on one bank or cluster buffer address
+     - Never happens. An event starts only when it is complete on both
+       streams, so the scheduler never reads a slot that is still written,
+       and a slot is freed only after its last pair has been read, so a
+       feeder never writes a slot that is still read. An assertion in the
+       register file wrappers checks this. Writes and reads at different
+       addresses in one cycle are independent.
+   * - All four slots of a stream taken
+     - Ready on that stream stays low until a slot is freed. The events keep
+       moving, since the oldest event always completes or is dropped.
+   * - Configuration write and load copy on the single-port tree memory
+     - Never meet. ``clu_ready`` is low from the cycle after a load command
+       until its copy ends, and writes accepted before the command are
+       written before the copy reads the memory.
+   * - Write to the image that the tiles hold
+     - Changes only the memory. The tiles keep the loaded copy until the next
+       load.
+   * - Load copy and pairs in the tiles
+     - Never overlap. The copy waits until the pairs of the events ahead have
+       left the tiles, and later events start after the copy.
+   * - Load command with events queued
+     - The order on the cluster stream decides. Events whose cluster header
+       came before the command are scored with the old ensemble, the later
+       ones with the new one.
+   * - Load waits on a cluster event whose tracks never come
+     - When the oldest waiting cluster event ahead of the load has had no
+       track header for 512 consecutive cycles, and no track event is
+       waiting, that cluster event is dropped and counted in ``lost_clu``.
+       Without a waiting load there is no timeout, and the event waits for
+       the next track header.
+   * - Oldest events of the two streams differ in bunch-crossing number
+     - The older one is dropped, by the half-orbit rule of the specification
+       (section Pairing by bunch-crossing number). At exactly half an orbit
+       apart (1782) the track event is dropped.
+   * - Events dropped while a paired event waits to start
+     - They come after it in stream order, so the next event paired reports
+       them, not the waiting one.
+
+Words out of place
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Word
+     - Outcome
+   * - Item word past 128 tracks or 24 clusters, within the count
+     - Accepted and dropped. Every candidate of the event carries the
+       overflow flag of that stream.
+   * - Header (event or configuration) while the current event on that
+       stream is short of its count
+     - Closes the event with the items received so far. Every candidate of
+       the event carries ``truncated``. The header then acts as usual.
+   * - Item word that no event expects
+     - Accepted and dropped without a report. This covers the words after a
+       reset before the first header.
+   * - Configuration data word that no write packet expects
+     - Accepted and dropped. It does not close an event.
+   * - Configuration header or data word on the track stream
+     - Accepted and dropped. A configuration header still closes a short
+       track event, as any header does.
+   * - Configuration header with a reserved opcode (``10``, ``11``)
+     - Ignored, and its data words are dropped as unexpected. It still closes
+       a short cluster event.
+   * - Header while a write packet is short of its 2N data words
+     - Ends the packet. Memory words whose high half was accepted are
+       written, and an unpaired low half is dropped.
+   * - Item word inside a write packet
+     - Dropped. The packet goes on.
+   * - Write packet past address 127, or longer than 128 words
+     - Addresses wrap to 0, from image 1 into image 0, and later words
+       overwrite earlier ones.
+   * - Load of an image that was never written
+     - Copies undefined values and sets the loaded mark.
+   * - Bunch-crossing number 3564 to 4095
+     - Must not be sent. The pairing of such an event is not specified.
