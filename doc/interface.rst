@@ -158,7 +158,7 @@ Each stream has four event slots. Every event holds one slot from the header
 that opens it, empty events included. A slot is freed after the event's last
 pair has been read from the banks or the cluster buffer, or, for an event that
 the pairing rule or the load timeout drops, once the event is complete on its
-stream. An event that issues no pairs frees its slots when it starts. Ready on
+stream. An event that issues no pairs frees its slots shortly after it starts. Ready on
 a stream is high only when a header accepted in that cycle
 would find a free slot. Because a header may also arrive in mid-event and close
 the event, this holds whether or not the current event is complete, so an event

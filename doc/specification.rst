@@ -128,7 +128,7 @@ oldest waiting event of each stream once both headers have arrived. When their
 bunch-crossing numbers are equal, the two form one event. When they differ,
 the older of the two is dropped, and its slot is freed once the event is
 complete on its stream. Age is counted on the orbit of 3564 crossings: with
-``d = (a - b)`` taken into 0 to 3563 by adding 3564 when negative, number
+``d = (a - b)`` taken modulo 3564 into 0 to 3563, number
 ``a`` is newer than ``b`` when ``0 < d < 1782``, and older when
 ``d > 1782``. Two numbers exactly half an orbit apart (``d = 1782``) are
 ambiguous, and the track event is dropped.
