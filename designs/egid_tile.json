@@ -3,16 +3,43 @@
   "files": [
     "rtl/egid_pkg.sv",
     "rtl/egid_icg.sv",
+    "rtl/egid_tile_delay.sv",
+    "rtl/egid_tile_eop.sv",
+    "rtl/egid_tile_feature_regs.sv",
+    "rtl/egid_tile_input_regs.sv",
+    "rtl/egid_tile_inverse_pt.sv",
+    "rtl/egid_tile_leaf_select.sv",
+    "rtl/egid_tile_load_regs.sv",
+    "rtl/egid_tile_node_array.sv",
+    "rtl/egid_tile_quality.sv",
+    "rtl/egid_tile_residual.sv",
+    "rtl/egid_tile_scale.sv",
+    "rtl/egid_tile_score_sum.sv",
+    "rtl/egid_tile_valid.sv",
     "rtl/egid_tile.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.96, "target_ns": 0.96}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.96,
+      "target_ns": 0.96
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "egid_tile_tb",
-    "files": ["tb/egid_tile_tb.sv"],
+    "files": [
+      "tb/egid_tile_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=random +case=tests/cases/tile_random.txt",
@@ -24,7 +51,18 @@
   "model": "model/egid_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/egid_tile/config.tcl", "sdc": ["constraints/egid_tile_func.sdc"]},
-  "goal": {"figure": "bench_tile_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/egid_tile/config.tcl",
+    "sdc": [
+      "constraints/egid_tile_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
