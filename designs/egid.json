@@ -57,7 +57,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=tests/cases/top_workload.txt"
+      "+test=workload +case=tests/cases/top_workload.txt",
+      "+test=backtoback +case=tests/cases/top_backtoback.txt",
+      "+test=reset +case=tests/cases/top_reset.txt",
+      "+test=config +case=tests/cases/top_config.txt",
+      "+test=framing +case=tests/cases/top_framing.txt",
+      "+test=ties +case=tests/cases/top_ties.txt",
+      "+test=notloaded +case=tests/cases/top_notloaded.txt",
+      "+test=stall +case=tests/cases/top_workload.txt +seed=1 +nopace",
+      "+test=stall +case=tests/cases/top_config.txt +seed=2",
+      "+test=stall +case=tests/cases/top_framing.txt +seed=3",
+      "+test=cut +case=tests/cases/top_reset.txt +cut +seed=4"
     ]
   },
   "spec": "doc/specification.rst",
@@ -70,7 +80,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/egid/config.tcl",
+    "config": "Makefile",
     "sdc": [
       "constraints/egid_func.sdc"
     ]

@@ -235,6 +235,7 @@ module egid
 
   egid_tree_mem u_tree_mem (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(tree_write),
     .write_addr(tree_write_addr),
     .write_data(tree_write_data),
@@ -304,6 +305,7 @@ module egid
   // event memories
   egid_cluster_buf u_cluster_buf (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(cluster_write_valid),
     .write_addr({cluster_write_slot, cluster_write_index}),
     .write_data(cluster_word),
@@ -319,6 +321,7 @@ module egid
 
   egid_track_bank u_track_bank_0 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[0]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -329,6 +332,7 @@ module egid
 
   egid_track_bank u_track_bank_1 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[1]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -339,6 +343,7 @@ module egid
 
   egid_track_bank u_track_bank_2 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[2]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -349,6 +354,7 @@ module egid
 
   egid_track_bank u_track_bank_3 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[3]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -359,6 +365,7 @@ module egid
 
   egid_track_bank u_track_bank_4 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[4]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -369,6 +376,7 @@ module egid
 
   egid_track_bank u_track_bank_5 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[5]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -379,6 +387,7 @@ module egid
 
   egid_track_bank u_track_bank_6 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[6]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),
@@ -389,6 +398,7 @@ module egid
 
   egid_track_bank u_track_bank_7 (
     .clk(clk),
+    .rst_n(rst_n),
     .write_enable(track_write_enable[7]),
     .write_addr({track_write_slot, track_write_index[6:3]}),
     .write_data(track_word),

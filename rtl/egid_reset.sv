@@ -28,11 +28,13 @@ module egid_reset
   end
 
   // Copy the leaves and the tile's own reset stages, so that ready rises only in the
-  // cycle after the deepest register has left reset.
+  // cycle after the deepest register has left reset. Every copy is also cleared
+  // straight from the synchronizer, because a two-cycle pulse would otherwise leave
+  // a gap between the synchronizer's low cycles and the copies' low cycles.
   always_ff @(posedge clk) begin
-    settle_q[0] <= root_q;
+    settle_q[0] <= root_q & sync_rst_n;
     for (int i = 1; i <= TILE_RESET_DEPTH; i++) begin
-      settle_q[i] <= settle_q[i-1];
+      settle_q[i] <= settle_q[i-1] & sync_rst_n;
     end
   end
 

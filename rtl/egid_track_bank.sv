@@ -2,6 +2,7 @@
 
 module egid_track_bank (
   input  logic clk,
+  input  logic rst_n,
   input  logic write_enable,
   input  logic [5:0] write_addr,
   input  logic [63:0] write_data,
@@ -22,9 +23,11 @@ module egid_track_bank (
     .wmask_in({64{1'b1}})
   );
 
+  // The check rests while the block's reset input is low, because the enables
+  // hold their power-up values until the reset tree has acted.
   // A slot is written only after its last read, so both ports never share an address.
   no_read_write_collision: assert property (
-    @(posedge clk) (write_enable && read_enable) |-> (write_addr != read_addr)
+    @(posedge clk) disable iff (!rst_n) (write_enable && read_enable) |-> (write_addr != read_addr)
   );
 
 endmodule

@@ -2,6 +2,7 @@
 
 module egid_tree_mem (
   input  logic clk,
+  input  logic rst_n,
   input  logic write_enable,
   input  logic [6:0] write_addr,
   input  logic [63:0] write_data,
@@ -23,9 +24,11 @@ module egid_tree_mem (
     .rd_out(read_data)
   );
 
+  // The check rests while the block's reset input is low, because the enables
+  // hold their power-up values until the reset tree has acted.
   // Writes stop at a load command, so the copy never shares the single port with them.
   no_write_during_copy: assert property (
-    @(posedge clk) write_enable |-> !read_enable
+    @(posedge clk) disable iff (!rst_n) write_enable |-> !read_enable
   );
 
 endmodule

@@ -95,15 +95,17 @@ module egid_tile_tb;
     ok = text.len() > 0 && text.len() <= digits;
     for (int i = 0; i < text.len(); i++) begin
       int c = int'(text.getc(i));
+      int digit = 0;
       if (c >= "0" && c <= "9") begin
-        value = (value << 4) | 64'(c - "0");
+        digit = c - 48;
       end else if (c >= "a" && c <= "f") begin
-        value = (value << 4) | 64'(c - int'("a") + 10);
+        digit = c - 87;
       end else if (c >= "A" && c <= "F") begin
-        value = (value << 4) | 64'(c - int'("A") + 10);
+        digit = c - 55;
       end else begin
         ok = 1'b0;
       end
+      value = (value << 4) | 64'(unsigned'(digit));
     end
     return value;
   endfunction
