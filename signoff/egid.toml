@@ -2,9 +2,9 @@ include = "signoff/egid.limits.toml"
 design = "designs/egid.json"
 
 [files]
-synth = "build/egid/synth/netlist.v"
-def = "build/egid/final/final.def"
-gds = "build/egid/final/final.gds"
+synth = "build/egid/synth.v"
+def = "build/egid/final.def"
+gds = "build/egid/final.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ model = ["macros/fakeram7_128x64.sv"]
 [[macro]]
 name = "egid_tile"
 lef = "build/egid_tile/views/egid_tile.lef"
-gds = "build/egid_tile/final/final.gds"
+gds = "build/egid_tile/final.gds"
 lib = { slow = "build/egid_tile/views/egid_tile_SS.lib", typical = "build/egid_tile/views/egid_tile_TT.lib", fast = "build/egid_tile/views/egid_tile_FF.lib" }
 
 [[inserted]]

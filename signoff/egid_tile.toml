@@ -2,9 +2,9 @@ include = "signoff/egid_tile.limits.toml"
 design = "designs/egid_tile.json"
 
 [files]
-synth = "build/egid_tile/synth/netlist.v"
-def = "build/egid_tile/final/final.def"
-gds = "build/egid_tile/final/final.gds"
+synth = "build/egid_tile/synth.v"
+def = "build/egid_tile/final.def"
+gds = "build/egid_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -19,3 +19,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into two chains after the floorplan"
+
+# Partition budgets of the tile's ports, derived in the specification, section
+# Floorplan: every input goes straight to a register and every output comes
+# from one, so the top keeps 600 ps of each tile-facing path.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

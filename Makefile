@@ -1,0 +1,133 @@
+# egid build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+
+# libraries: ASAP7 LVT at the slow corner, unpacked at run time
+LIB_ARCHIVES := \
+  asap7sc7p5t_AO_LVT_SS_nldm_211120 \
+  asap7sc7p5t_INVBUF_LVT_SS_nldm_220122 \
+  asap7sc7p5t_OA_LVT_SS_nldm_211120 \
+  asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120
+LIB_FILES := $(LIB_ARCHIVES:%=$(BUILD)/lib/%.lib) \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Cells kept out of the design: the smallest drive strengths, whose dense pins
+# congest the router; plain flip-flops without a scan twin; the scan
+# flip-flops, which the floorplan swaps in itself.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF*
+
+# levels
+egid_tile_RTL := rtl/egid_pkg.sv rtl/egid_icg.sv rtl/egid_sync.sv \
+  $(sort $(wildcard rtl/egid_tile*.sv))
+egid_tile_SDC := constraints/egid_tile_func.sdc constraints/egid_tile_common.sdc
+egid_tile_EARLY := $(BUILD)/signoff_early_tile
+
+FLOW_COMMON := flow/common.tcl flow/pins.tcl flow/dft.tcl flow/slices.tcl \
+  $(PNR_TIMING_HOOK) tools/tools.mk
+
+.PHONY: all tile FORCE
+all: tile
+tile: egid_tile-place
+
+$(BUILD)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	gunzip -c $< > $@
+
+# Rewrite a stage's digest only when the content of its inputs or its
+# settings changes, so that a stage is redone on content and not on dates.
+define digest
+@mkdir -p $(@D)
+@{ echo '$(DIGEST_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+endef
+
+# Run a layout stage of a level and keep its log.
+define layout_stage
+@echo "== $(LEVEL) $(STAGE)"
+@mkdir -p $(@D)
+env LEVEL=$(LEVEL) LEVEL_BUILD=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+  LEF_FILES="$(LEF_FILES)" LIB_FILES="$(LIB_FILES)" DONT_USE="$(DONT_USE)" \
+  TIMING_HOOK=$(PNR_TIMING_HOOK) \
+  $(PNR) flow/$(STAGE).tcl 2>&1 | tee $(@D)/$(STAGE).log
+endef
+
+define level_rules
+$(BUILD)/$(1)/%: LEVEL := $(1)
+$(BUILD)/$(1)/%: DIGEST_SETTINGS = $(THREADS) $(DONT_USE) $(SYNTH_VERSION) $(PNR_VERSION)
+
+$(BUILD)/$(1)/synth.digest: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(LIB_FILES) FORCE
+	$$(digest)
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.digest
+	@echo "== $(1) synth"
+	env TOP=$(1) LEVEL_BUILD=$$(@D) THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
+	  LIB_FILES="$(LIB_FILES)" RTL_FILES="$$($(1)_RTL)" SDC_FILE=$$(firstword $$($(1)_SDC)) \
+	  $(SYNTH) 2>&1 | tee $$(@D)/synth.log
+
+$(BUILD)/$(1)/floorplan.digest: $(BUILD)/$(1)/synth.v flow/floorplan.tcl $(FLOW_COMMON) \
+    flow/$(1)/config.tcl flow/$(1)/grid.tcl $$($(1)_SDC) FORCE
+	$$(digest)
+
+$(BUILD)/$(1)/floorplan.odb: STAGE := floorplan
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.digest
+	$$(layout_stage)
+
+$(BUILD)/$(1)/scan.digest: $(BUILD)/$(1)/floorplan.odb flow/scan.tcl $(FLOW_COMMON) \
+    flow/$(1)/config.tcl $$($(1)_SDC) FORCE
+	$$(digest)
+
+$(BUILD)/$(1)/scan.odb: STAGE := scan
+$(BUILD)/$(1)/scan.odb: $(BUILD)/$(1)/scan.digest
+	$$(layout_stage)
+
+$(BUILD)/$(1)/place.digest: $(BUILD)/$(1)/scan.odb flow/place.tcl $(FLOW_COMMON) \
+    flow/$(1)/config.tcl $$($(1)_SDC) FORCE
+	$$(digest)
+
+$(BUILD)/$(1)/place.odb: STAGE := place
+$(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.digest
+	$$(layout_stage)
+
+# equivalence of the synthesized and the placed netlist with the RTL
+.PHONY: $(1)-equiv
+$(1)-equiv: $(BUILD)/$(1)/synth.v $(BUILD)/$(1)/place.odb $(LIB_FILES)
+	$$(call equiv_check,$(1),$(BUILD)/$(1)/synth.v,$(BUILD)/$(1)/equiv_synth)
+	$$(call equiv_check,$(1),$(BUILD)/$(1)/place.v,$(BUILD)/$(1)/equiv_place)
+
+# hold the layout to the floorplan and scan targets
+.PHONY: $(1)-check
+$(1)-check: $(BUILD)/$(1)/place.odb
+	@for stage in floorplan place; do \
+	  echo "== $(1) layout check, $$$$stage"; \
+	  env LEVEL=$(1) STAGE=$$$$stage DEF=$(BUILD)/$(1)/$$$$stage.def LEF_FILES="$(LEF_FILES)" \
+	    openroad -exit -no_init -no_splash scripts/check_layout.tcl 2>&1 | grep -v '^\[INFO ODB' || exit 1; \
+	done
+
+# sign-off's early judgement of constraints and taps on the placed layout
+.PHONY: $(1)-early
+$(1)-early: $(BUILD)/$(1)/place.odb
+	signoff run signoff/$(1).toml --early $(BUILD)/$(1)/place.def \
+	  --out $$($(1)_EARLY) -j $(THREADS)
+
+# what CI runs on every landing
+.PHONY: $(1)-ci
+$(1)-ci: $(1)-place $(1)-check $(1)-equiv $(1)-early
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-place
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-floorplan: $(BUILD)/$(1)/floorplan.odb
+$(1)-scan: $(BUILD)/$(1)/scan.odb
+$(1)-place: $(BUILD)/$(1)/place.odb
+endef
+
+$(eval $(call level_rules,egid_tile))

@@ -1,0 +1,83 @@
+# egid_tile flow settings
+
+# design
+set top egid_tile
+set sdc_file constraints/egid_tile_func.sdc
+set supply_nets {VDD VSS}
+
+# floorplan
+# The core is sized from the cell area with every flip-flop counted as its
+# scan twin, which the floorplan swaps in, and keeps the plan's height to
+# width ratio of 72 to 80. Taps 25 um apart keep every cell within the kit's
+# 30 um of one.
+set core_utilization 0.58
+set core_aspect_ratio 0.9
+set core_margin 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_orientations {}
+set keepouts {}
+
+# pins
+# Every pin is on the south edge, which faces the spine, listed from west to
+# east on either side of clk, which sits exactly at the middle of the edge.
+# Track and cluster bits alternate so that the residual logic sees both
+# operands at one place. Each chain enters at the outer end of its half and
+# leaves next to clk.
+set pin_edge south
+set pin_layer M5
+set pin_size {0.024 0.24}
+set pin_pitch 0.288
+set pins_west {
+  scan_in[0] load_data[31:16] load_addr[6:0] load_valid
+  {pair_track[63:32] pair_cluster[63:32]}
+  pair_valid rst_n scan_en test_mode scan_out[0]
+}
+set pins_east {
+  scan_out[1] score_valid score_value[11:0]
+  {pair_track[31:0] pair_cluster[31:0]}
+  load_data[15:0] scan_in[1]
+}
+set clock_pin clk
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+# Chains zigzag through bands of 12 rows. scan_en and test_mode are held
+# by case analysis in every mode, so they get buffer trees of their own.
+set scan_flops {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+set scan_chains 2
+set scan_band 3.24
+set sync_first_stage {*u_*sync*.stage1*}
+set static_nets {scan_en test_mode}
+set static_fanout 32
+set static_buffer BUFx4_ASAP7_75t_L
+
+# register slices
+# The score slice sits at the pin edge under the tile's central column. The
+# feature slots stack north in the middle of that column, nearest to the tree
+# nodes of both halves. Bits run in order from west to east, at a pitch that
+# leaves room for the largest scan flop. The slice registers are fixed rather
+# than bounded by regions, so that their rows and bit order hold through every
+# later step, while repair still buffers their loads.
+set feature_registers {^u_feature_regs\.g_slot\[(\d+)\]\.feature_q\[(\d+)\]}
+set feature_slots 16
+set score_registers {^u_score_sum\.score_q\[(\d+)\]}
+set slice_bits 12
+set slice_pitch 1.728
+set score_row 2
+set feature_row_step 3
+
+# placement
+# The utilization ceiling leaves room for the clock tree and hold repair.
+set place_density 0.64
+set max_place_utilization 0.65
