@@ -35,6 +35,16 @@ check cases_current python3 model/gen_cases.py --check
 check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
 check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
 
+# coverage and mutants of both benches
+check signoff_tile_mutants signoff run signoff/egid_tile.toml --only coverage,mutants -j 8 --out build/ci/signoff_tile_mutants
+check signoff_top_mutants signoff run signoff/egid.toml --only coverage,mutants -j 8 --out build/ci/signoff_top_mutants
+
+# tile flow through placement, with its layout check, equivalence and early sign-off
+check tile_place make egid_tile-place
+check tile_layout_check make egid_tile-check
+check tile_equivalence make egid_tile-equiv
+check tile_early make egid_tile-early
+
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
