@@ -40,3 +40,7 @@ sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' \
   $(EQUIV_JOB) > $(3)/job.yaml
 cd $$(realpath $(3)) && $(EQUIV) --config job.yaml 2>&1 | tail -3
 endef
+
+# simulation in four states
+SIM_VERSION := poppy 2026-12-14
+SIM = poppy sim
