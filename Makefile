@@ -131,3 +131,5 @@ $(1)-place: $(BUILD)/$(1)/place.odb
 endef
 
 $(eval $(call level_rules,egid_tile))
+
+include scripts/checks.mk

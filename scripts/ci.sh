@@ -35,6 +35,9 @@ check cases_current python3 model/gen_cases.py --check
 check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
 check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
 
+# four-state reset check of the control outputs
+check reset_xcheck make xcheck-rtl
+
 # coverage and mutants of both benches
 check signoff_tile_mutants signoff run signoff/egid_tile.toml --only coverage,mutants -j 8 --out build/ci/signoff_tile_mutants
 check signoff_top_mutants signoff run signoff/egid.toml --only coverage,mutants -j 8 --out build/ci/signoff_top_mutants
