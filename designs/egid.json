@@ -67,7 +67,8 @@
       "+test=stall +case=tests/cases/top_workload.txt +seed=1 +nopace",
       "+test=stall +case=tests/cases/top_config.txt +seed=2",
       "+test=stall +case=tests/cases/top_framing.txt +seed=3",
-      "+test=cut +case=tests/cases/top_reset.txt +cut +seed=4"
+      "+test=cut +case=tests/cases/top_reset.txt +cut +seed=4",
+      "+test=directed +case=tests/cases/top_directed.txt"
     ]
   },
   "spec": "doc/specification.rst",

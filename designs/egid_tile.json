@@ -44,7 +44,8 @@
     "plusargs": [
       "+test=random +case=tests/cases/tile_random.txt",
       "+test=corner +case=tests/cases/tile_corner.txt",
-      "+test=reload +case=tests/cases/tile_reload.txt"
+      "+test=reload +case=tests/cases/tile_reload.txt",
+      "+test=registers +case=tests/cases/tile_registers.txt"
     ]
   },
   "spec": "doc/specification.rst",

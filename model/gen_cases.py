@@ -745,6 +745,82 @@ def case_notloaded(seed):
     return case
 
 
+def case_directed(seed):
+    case = TopCase(seed)
+    physics = case.physics
+    rng = case.rng
+    num_trees = model.read_num_trees()
+    walk = register_walk(WALK_SEED, num_trees)
+    phases = {phase.name: phase for phase in walk.phases}
+    bx = 100
+
+    def walk_events(phase):
+        nonlocal bx
+        for number, (track, clusters) in enumerate(phase.bundles):
+            case.note(f"register walk, {phase.name} bundle {number}: its track on tiles 0 to 7 in turn")
+            for tile in range(model.NUM_TILES):
+                for cluster in clusters:
+                    if model.pair_result(phase.view, phase.filler, cluster)[0]:
+                        raise model.CaseError(f"register walk: filler inside the window of {cluster:016x}")
+                case.track_event(bx, [phase.filler] * tile + [track])
+                case.cluster_event(bx, clusters)
+                bx = next_bx(bx)
+
+    def write_settings(image, phase):
+        case.note(f"write the settings of image {image}: {phase.text}")
+        words = phase.ensemble.image(rng.getrandbits)
+        first = model.SETTING_WINDOW_ADDR // 2
+        case.write(model.IMAGE_WORDS * image + first, words[first:first + 2])
+
+    second_words = case.write_image(1, phases["second"].ensemble)
+    case.write_image(0, phases["first"].ensemble)
+    case.note("two configuration data words after the complete packet, dropped, "
+              "which would otherwise overwrite image 1 word 0")
+    stray_at = len(case.items)
+    for word in case.data_words([second_words[0] ^ model.mask(63, 0)]):
+        case.cluster(word)
+    case.load(0)
+    walk_events(phases["first"])
+    case.load(1)
+    walk_events(phases["second"])
+
+    case.write_image(0, phases["quality"].ensemble)
+    case.load(0)
+    walk_events(phases["quality"])
+
+    # A truncated event keeps its flag while it waits for the big event ahead of it. Rounds
+    # of three events move the truncated one through all four slots of its stream.
+    for stream in ("track", "cluster"):
+        for _ in range(model.NUM_SLOTS):
+            case.event(bx, model.MAX_TRACKS, 8)
+            bx = next_bx(bx)
+            tracks, clusters = physics.event(12, 6)
+            case.note(f"event bx {bx}: {stream} stream closed early while the event ahead is scored")
+            if stream == "track":
+                case.track_event(bx, tracks[:5], count=12)
+                case.cluster_event(bx, clusters)
+            else:
+                case.track_event(bx, tracks)
+                case.cluster_event(bx, clusters[:2], count=6)
+            bx = next_bx(bx)
+            case.event(bx, 10, 2)
+            bx = next_bx(bx)
+
+    for name in ("swapped", "phi"):
+        write_settings(0, phases[name])
+        case.load(0)
+        walk_events(phases[name])
+
+    # check that the dropped data words would have changed the candidates
+    header = ("C", model.write_header(model.IMAGE_WORDS, 1))
+    written = case.items[:stray_at] + [header] + case.items[stray_at:]
+    expected = [item for item in model.run_top_case(case.items, num_trees)[0] if item[0] == "E"]
+    altered = [item for item in model.run_top_case(written, num_trees)[0] if item[0] == "E"]
+    if expected == altered:
+        raise model.CaseError("directed: the stray data words would not change any candidate")
+    return case
+
+
 TOP_CASES = (
     ("workload", case_workload, 101),
     ("backtoback", case_backtoback, 102),
@@ -753,6 +829,7 @@ TOP_CASES = (
     ("framing", case_framing, 105),
     ("ties", case_ties, 106),
     ("notloaded", case_notloaded, 107),
+    ("directed", case_directed, 108),
 )
 
 
@@ -966,10 +1043,328 @@ def tile_reload(seed, num_trees):
     return case
 
 
+# register walk
+
+WALK_SEED = 204
+WINDOW_OPEN = 0xAAA
+WINDOW_EDGE = 0x7FE
+DETA = 0
+DPHI = 1
+QUALITY = 7
+TRACK_ETA = 10
+CLUSTER_ETA = 11
+# features of node 0, nodes 1 and 2, and nodes 3 to 6, with select bits 0, 1 and 3 flipped in the second row
+LEVEL_SELECTS = ((TRACK_ETA, CLUSTER_ETA, DPHI), (DPHI, DETA, TRACK_ETA))
+QUALITY_THRESHOLDS = (8, 4, 12, 2, 5, 10, 13)
+SETTING_REGISTERS = (("win_eta", 12), ("win_phi", 12), ("chi2_edge0", 10), ("chi2_edge1", 10),
+                     ("chi2_edge2", 10), ("hits_min0", 4), ("hits_min1", 4))
+
+
+def setting_values(settings):
+    return [settings.win_eta, settings.win_phi, *settings.chi2_edges, *settings.hits_mins]
+
+
+def settings_from_values(values):
+    return model.Settings(values[0], values[1], values[2:5], values[5:7])
+
+
+def node_level(node):
+    return 0 if node == 0 else 1 if node < 3 else 2
+
+
+class RegisterFaults:
+    """Every bit of a tile's node, leaf and setting registers, stuck at 0 and at 1.
+
+    A set of faults is an integer with one bit for each fault."""
+
+    def __init__(self, num_trees):
+        self.num_trees = num_trees
+        self.names = []
+        self.index = {}
+        registers = []
+        for t in range(num_trees):
+            registers += [(("node", t, n), 16) for n in range(7)]
+            registers += [(("leaf", t, i), 8) for i in range(8)]
+        registers += [((name,), width) for name, width in SETTING_REGISTERS]
+        for register, width in registers:
+            for bit in range(width):
+                for stuck in (0, 1):
+                    self.index[register, bit, stuck] = len(self.names)
+                    self.names.append((register, bit, stuck))
+        self.all = (1 << len(self.names)) - 1
+
+    def fault(self, register, bit, stuck):
+        return 1 << self.index[register, bit, stuck]
+
+    def flip(self, register, bit, value):
+        """The fault that moves this bit of the register away from its value."""
+        return self.fault(register, bit, 1 - (value >> bit & 1))
+
+    def describe(self, faults, limit=8):
+        names = [self.names[i] for i in range(len(self.names)) if faults >> i & 1]
+        text = ", ".join(f"{'.'.join(map(str, register))} bit {bit} stuck at {stuck}"
+                         for register, bit, stuck in names[:limit])
+        return text + (f" and {len(names) - limit} more" if len(names) > limit else "")
+
+    @staticmethod
+    def _turns(tree, values):
+        """List (node, bit, leaf) for each node bit on the path whose flip picks another leaf."""
+        turns = []
+        for node, result in tree.node_path(values):
+            field = model.node_field(*tree.nodes[node])
+            for bit in range(16):
+                select, threshold = model.split_node_field(field ^ (1 << bit))
+                if int(values[select] >= threshold) != result:
+                    nodes = list(tree.nodes)
+                    nodes[node] = (select, threshold)
+                    turns.append((node, bit, model.Tree(nodes, tree.leaves).leaf_index(values)))
+        return turns
+
+    def detected(self, ensemble, track, cluster):
+        """Faults that change score_valid, or the score of a valid pair, for this pair."""
+        settings = ensemble.settings
+        values = model.features(track, cluster, settings)
+        valid = model.in_window(values, settings)
+        trees = ensemble.trees[:self.num_trees]
+        picks = [tree.leaf_index(values) for tree in trees]
+        total = sum(tree.leaves[pick] for tree, pick in zip(trees, picks))
+        score = model.clamp(total, -2048, 2047)
+        found = 0
+
+        # node and leaf bits, seen only in the score of a valid pair
+        if valid:
+            turns = {}
+            for t, (tree, pick) in enumerate(zip(trees, picks)):
+                key = tuple(tree.nodes)
+                if key not in turns:
+                    turns[key] = self._turns(tree, values)
+                leaf = tree.leaves[pick]
+                for node, bit, other in turns[key]:
+                    if model.clamp(total - leaf + tree.leaves[other], -2048, 2047) != score:
+                        found |= self.flip(("node", t, node), bit, model.node_field(*tree.nodes[node]))
+                raw = model.to_unsigned(leaf, 8)
+                for bit in range(8):
+                    changed = model.to_signed(raw ^ (1 << bit), 8)
+                    if model.clamp(total - leaf + changed, -2048, 2047) != score:
+                        found |= self.flip(("leaf", t, pick), bit, raw)
+
+        # window sizes move score_valid, bin edges and hit minimums move the quality code
+        base = setting_values(settings)
+        for position, (name, width) in enumerate(SETTING_REGISTERS):
+            for bit in range(width):
+                changed = list(base)
+                changed[position] ^= 1 << bit
+                other = settings_from_values(changed)
+                seen = model.in_window(values, other) != valid
+                if not seen and valid and position >= 2:
+                    quality = model.quality_code(values[8], values[9], other)
+                    if quality != values[QUALITY]:
+                        shifted = list(values)
+                        shifted[QUALITY] = quality
+                        other_total = sum(tree.leaves[tree.leaf_index(shifted)] for tree in trees)
+                        seen = model.clamp(other_total, -2048, 2047) != score
+                if seen:
+                    found |= self.flip((name,), bit, base[position])
+        return found
+
+
+class WalkPhase:
+    def __init__(self, name, text, ensemble, settings_only, filler):
+        self.name = name
+        self.text = text
+        self.ensemble = ensemble
+        self.settings_only = settings_only
+        self.filler = filler
+        self.view = None
+        self.bundles = []
+
+
+class RegisterWalk:
+    """Ensembles and pairs that show every register fault of a tile.
+
+    Each phase loads an ensemble, or only its settings, and then scores bundles: one track
+    against up to 24 clusters. The top replays each bundle as an event on every tile, with
+    filler tracks ahead of the bundle's track that no cluster of the event has in its window."""
+
+    def __init__(self, seed, num_trees):
+        self.rng = random.Random(seed)
+        self.faults = RegisterFaults(num_trees)
+        self.num_trees = num_trees
+        self.tile = model.Tile(num_trees)
+        self.covered = 0
+        self.phases = []
+        self.pairs = 0
+        rng = self.rng
+
+        thresholds = [rng.randint(-1700, 1700) for _ in range(7)]
+        complement = [-1 - value for value in thresholds]
+        leaves = [rng.sample(range(-128, 128), 8) for _ in range(model.MAX_TREES)]
+        half_turn = model.track_word(100, 0, -2048, 50, 6, 0)
+        far_eta = model.track_word(100, -2048, 0, 50, 6, 0)
+
+        # thresholds on track eta, cluster eta and dphi, the window open in eta
+        settings = model.Settings(WINDOW_OPEN, WINDOW_EDGE, (40, 120, 300), (5, 7))
+        ensemble = self.level_ensemble(LEVEL_SELECTS[0], thresholds, leaves, settings)
+        phase = self.start(WalkPhase("first", "thresholds on track eta, cluster eta and dphi",
+                                     ensemble, False, half_turn))
+        tracks = [self.track(eta, phi)
+                  for eta in self.around(thresholds[0])
+                  for phi in self.targets(thresholds[3:]) + self.spare(2, -2000, 2000)]
+        etas = self.targets(thresholds[1:3]) + self.spare(2)
+        clusters = [self.cluster(eta) for eta in etas for _ in range(3)]
+        self.choose(phase, tracks, clusters)
+
+        # the complemented thresholds and leaves on dphi, deta and track eta
+        settings = model.Settings(0xD55, WINDOW_EDGE, (60, 200, 500), (4, 6))
+        inverse = [[-1 - value for value in row] for row in leaves]
+        ensemble = self.level_ensemble(LEVEL_SELECTS[1], complement, inverse, settings)
+        text = "complemented thresholds and leaves on dphi, deta and track eta"
+        phase = self.start(WalkPhase("second", text, ensemble, False, half_turn))
+        etas = self.targets(complement[3:]) + self.spare(2)
+        tracks = [self.track(eta, phi) for phi in self.around(complement[0]) for eta in etas]
+        clusters = [self.cluster(eta - deta) for eta in etas for deta in self.targets(complement[1:3])
+                    if -2048 <= eta - deta <= 2047]
+        clusters += [self.cluster(eta) for eta in self.spare(4)]
+        self.choose(phase, tracks, clusters)
+
+        # quality code at every node, to move the bin edges and hit minimums
+        trees = [model.Tree([(QUALITY, q) for q in QUALITY_THRESHOLDS], rng.sample(range(-128, 128), 8))
+                 for _ in range(model.MAX_TREES)]
+        quality_phases = (
+            ("quality", "quality code at every node", False,
+             model.Settings(0x555, 0x2AA, (0x155, 0x2AA, 0x0F0), (5, 10))),
+            ("swapped", "window sizes, bin edges and hit minimums complemented", True,
+             model.Settings(0x2AA, 0x555, (0x2AA, 0x155, 0x30F), (10, 5))),
+        )
+        for name, text, settings_only, settings in quality_phases:
+            ensemble = model.Ensemble(trees, settings)
+            phase = self.start(WalkPhase(name, text, ensemble, settings_only, half_turn))
+            phis = [settings.win_phi, -settings.win_phi, settings.win_phi + 1, -settings.win_phi - 1]
+            phis += self.spare(2, -settings.win_phi, settings.win_phi)
+            etas = [settings.win_eta, -settings.win_eta, settings.win_eta + 1, -settings.win_eta - 1]
+            etas += self.spare(4, -settings.win_eta, settings.win_eta)
+            chi2s = self.targets(settings.chi2_edges, 0) + self.spare(2, 0, 1023)
+            hits = self.targets(settings.hits_mins, 0) + self.spare(2, 0, 15)
+            tracks = [self.track(0, rng.choice(phis), chi2, count) for chi2 in chi2s for count in hits]
+            tracks += [self.track(0, phi) for phi in phis]
+            clusters = [self.cluster(eta) for eta in etas for _ in range(2)]
+            self.choose(phase, tracks, clusters)
+
+        # window open in phi, so that clearing its bit 11 closes it
+        settings = model.Settings(WINDOW_EDGE, WINDOW_OPEN, (0x2AA, 0x155, 0x30F), (10, 5))
+        ensemble = model.Ensemble(trees, settings)
+        phase = self.start(WalkPhase("phi", "window open in phi", ensemble, True, far_eta))
+        tracks = [self.track(rng.randint(0, 400), phi) for phi in (683, -683, 1365, -1365, 2047, -2048)]
+        clusters = [self.cluster(eta) for eta in self.spare(6, 0, 600)]
+        self.choose(phase, tracks, clusters)
+
+        missing = self.faults.all & ~self.covered
+        if missing:
+            raise model.CaseError(f"register walk: {missing.bit_count()} faults not seen: "
+                                  f"{self.faults.describe(missing)}")
+
+    @staticmethod
+    def level_ensemble(selects, thresholds, leaves, settings):
+        nodes = [(selects[node_level(n)], thresholds[n]) for n in range(7)]
+        return model.Ensemble([model.Tree(nodes, leaves[t]) for t in range(model.MAX_TREES)], settings)
+
+    @staticmethod
+    def targets(thresholds, low=-2048):
+        """Each threshold and the value below it."""
+        return [value for threshold in thresholds for value in (threshold - 1, threshold) if value >= low]
+
+    def around(self, threshold):
+        rng = self.rng
+        return [threshold - 1, threshold, rng.randint(-2000, threshold - 1), rng.randint(threshold, 2000)]
+
+    def spare(self, count, low=-2000, high=2000):
+        return [self.rng.randint(low, high) for _ in range(count)]
+
+    def energy(self):
+        return self.rng.choice((self.rng.randrange(64), self.rng.randrange(16384)))
+
+    def track(self, eta, phi, chi2=None, hits=None):
+        rng = self.rng
+        return model.track_word(self.energy(), eta, phi, rng.randrange(1024) if chi2 is None else chi2,
+                                rng.randrange(16) if hits is None else hits, rng.randint(-512, 511))
+
+    def cluster(self, eta):
+        rng = self.rng
+        return model.cluster_word(self.energy(), eta, 0, rng.randrange(256), rng.randrange(256),
+                                  rng.randrange(256))
+
+    def start(self, phase):
+        words = phase.ensemble.load_words()
+        addresses = (model.SETTING_WINDOW_ADDR, model.SETTING_CHI2_ADDR, model.SETTING_HITS_ADDR)
+        for addr in addresses if phase.settings_only else range(model.LOAD_WORDS):
+            self.tile.load(addr, words[addr])
+        phase.view = self.tile.ensemble
+        self.phases.append(phase)
+        return phase
+
+    def choose(self, phase, tracks, clusters):
+        """Pick bundles greedily until no pair of the pool shows a fault not yet seen."""
+        found = [[self.faults.detected(phase.view, track, cluster) for cluster in clusters]
+                 for track in tracks]
+        while True:
+            best = None
+            for row, detected in enumerate(found):
+                gained = 0
+                chosen = []
+                for _ in range(model.MAX_CLUSTERS):
+                    seen = self.covered | gained
+                    column = max(range(len(clusters)), key=lambda c: (detected[c] & ~seen).bit_count())
+                    gain = detected[column] & ~seen
+                    if not gain:
+                        break
+                    chosen.append(column)
+                    gained |= gain
+                count = gained.bit_count()
+                if count and (best is None or count > best[0]):
+                    best = (count, row, chosen, gained)
+            if best is None:
+                break
+            _, row, chosen, gained = best
+            phase.bundles.append((tracks[row], [clusters[c] for c in chosen]))
+            self.covered |= gained
+            self.pairs += len(chosen)
+
+
+_walks = {}
+
+
+def register_walk(seed, num_trees):
+    if (seed, num_trees) not in _walks:
+        _walks[seed, num_trees] = RegisterWalk(seed, num_trees)
+    return _walks[seed, num_trees]
+
+
+def tile_registers(seed, num_trees):
+    case = TileCase(seed, num_trees)
+    walk = register_walk(seed, num_trees)
+    for phase in walk.phases:
+        if phase.settings_only:
+            case.note(f"{phase.text}, settings only")
+            words = phase.ensemble.load_words(case.rng.getrandbits)
+            for addr in (model.SETTING_WINDOW_ADDR, model.SETTING_CHI2_ADDR, model.SETTING_HITS_ADDR):
+                case.tile.load(addr, words[addr])
+                case.lines.append(f"L {addr:02x} {words[addr]:08x}")
+        else:
+            case.load(phase.ensemble, phase.text)
+        case.idle(LOAD_GAP)
+        for track, clusters in phase.bundles:
+            for cluster in clusters:
+                case.pair(track, cluster)
+        case.idle(LOAD_GAP)
+    case.note(f"{walk.covered.bit_count()} of {len(walk.faults.names)} register faults seen")
+    return case
+
+
 TILE_CASES = (
     ("random", tile_random, 201),
     ("corner", tile_corner, 202),
     ("reload", tile_reload, 203),
+    ("registers", tile_registers, WALK_SEED),
 )
 
 

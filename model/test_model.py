@@ -8,6 +8,7 @@ import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import egid_model as model
+import gen_cases
 
 
 def plain_track(pt=400, eta=0, phi=0, chi2=50, hits=6, z0=0):
@@ -363,6 +364,73 @@ class Streams(unittest.TestCase):
         self.assertEqual([(f["bx"], f["lost_trk"], f["lost_clu"]) for f in fields], [(58, 1, 1)])
         with self.assertRaises(model.CaseError):
             model.run_top_case(items + [("P", 700)] + late, self.num_trees)
+
+
+def forced(ensemble, fault, num_trees):
+    """The ensemble as a tile with this register bit stuck holds it."""
+    register, bit, stuck = fault
+
+    def stick(value):
+        return value & ~(1 << bit) | stuck << bit
+
+    trees = [model.Tree(list(tree.nodes), list(tree.leaves)) for tree in ensemble.trees[:num_trees]]
+    values = gen_cases.setting_values(ensemble.settings)
+    if register[0] == "node":
+        tree = trees[register[1]]
+        tree.nodes[register[2]] = model.split_node_field(stick(model.node_field(*tree.nodes[register[2]])))
+    elif register[0] == "leaf":
+        tree = trees[register[1]]
+        tree.leaves[register[2]] = model.to_signed(stick(model.to_unsigned(tree.leaves[register[2]], 8)), 8)
+    else:
+        position = [name for name, _ in gen_cases.SETTING_REGISTERS].index(register[0])
+        values[position] = stick(values[position])
+    return model.Ensemble(trees, gen_cases.settings_from_values(values))
+
+
+class RegisterWalk(unittest.TestCase):
+    def test_fault_list(self):
+        faults = gen_cases.RegisterFaults(9)
+        self.assertEqual(len(faults.names), 2 * (9 * (7 * 16 + 8 * 8) + 2 * 12 + 3 * 10 + 2 * 4))
+        self.assertEqual(faults.all.bit_length(), len(faults.names))
+
+    def test_threshold_and_window_faults(self):
+        num_trees = 8
+        settings = model.Settings(500, 4095, (100, 300, 700), (4, 7))
+        tree = model.Tree([(10, 100)] * 7, list(range(8)))
+        ensemble = model.Ensemble([tree] * num_trees, settings)
+        faults = gen_cases.RegisterFaults(num_trees)
+        found = faults.detected(ensemble, plain_track(eta=100), plain_cluster(eta=100))
+        # 100 = 0b000001100100: setting a clear bit raises the threshold past the feature
+        self.assertTrue(found & faults.fault(("node", 5, 0), 0, 1))
+        self.assertFalse(found & faults.fault(("node", 5, 6), 11, 0))
+        self.assertFalse(found & faults.fault(("node", 5, 0), 2, 1))
+        self.assertFalse(found & faults.fault(("node", 5, 1), 0, 1))
+        self.assertTrue(found & faults.fault(("leaf", 2, 7), 0, 0))
+        self.assertFalse(found & faults.fault(("leaf", 2, 6), 1, 0))
+        # deta 501 is just outside the window: only a larger window shows it
+        found = faults.detected(ensemble, plain_track(eta=601), plain_cluster(eta=100))
+        self.assertTrue(found & faults.fault(("win_eta",), 1, 1))
+        self.assertFalse(found & faults.fault(("win_eta",), 2, 0))
+        self.assertFalse(found & faults.fault(("leaf", 0, 7), 0, 0))
+
+    def test_walk_sees_every_fault(self):
+        num_trees = model.read_num_trees()
+        walk = gen_cases.register_walk(gen_cases.WALK_SEED, num_trees)
+        self.assertEqual(walk.covered, walk.faults.all)
+        rng = random.Random(4)
+        sample = rng.sample(walk.faults.names, 60)
+        sample += [(("node", 13, 1), 9, 0), (("node", 3, 4), 2, 1), (("win_phi",), 11, 0),
+                   (("hits_min1",), 0, 1)]
+        for fault in sample:
+            changed = False
+            for phase in walk.phases:
+                bad = forced(phase.view, fault, num_trees)
+                for track, clusters in phase.bundles:
+                    for cluster in clusters:
+                        good_valid, good_score = model.pair_result(phase.view, track, cluster)
+                        bad_valid, bad_score = model.pair_result(bad, track, cluster)
+                        changed |= good_valid != bad_valid or (good_valid and good_score != bad_score)
+            self.assertTrue(changed, fault)
 
 
 if __name__ == "__main__":
