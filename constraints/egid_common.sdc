@@ -54,9 +54,13 @@ set_output_delay {*}$outside -max 480 [get_ports pass_out*]
 set_output_delay {*}$outside -min 0 [get_ports pass_out*]
 
 # scan data, from and to the chip's test pins at the die edges
-set_input_delay {*}$outside -max 480 [get_ports scan_in*]
+# The tester drives scan_in and samples scan_out only at the shift clock, so
+# the shift mode gives both half of its 5 ns period. In the functional mode
+# scan_in reaches no register (scan_en is 0) and scan_out has no neighbor,
+# so only the block's own path to the pin is held to the cycle.
+set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 480 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # asynchronous reset

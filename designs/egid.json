@@ -81,7 +81,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "Makefile",
+    "config": "flow/egid/config.tcl",
     "sdc": [
       "constraints/egid_func.sdc"
     ]

@@ -11,4 +11,6 @@ run                    stage       WNS     TNS   hold   overflow  DRC  area
 =====================  ==========  ======  ====  =====  ========  ===  ======
 tile_first_synthesis   synthesis   -69.4   -791                        3266.8
 tile_first_placement   placement   +27.1   0     -11.0                 3750.7
+egid_first_synthesis   synthesis   +19.3   0                           1297.8
+egid_first_placement   placement   -44.0   -79   +15.3                 2028.1
 =====================  ==========  ======  ====  =====  ========  ===  ======

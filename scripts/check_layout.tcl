@@ -35,9 +35,15 @@ proc inst_area {inst} {
   expr {double([$master getWidth]) * [$master getHeight]}
 }
 
-# utilization: cells, taps and macros over the core
+# The top partition, with its tiles and spine, has checks of its own.
+if {[info exists spine_macros]} {
+  source scripts/check_layout_top.tcl
+}
+
+# utilization: cells, taps and macros over the core, fillers left out
 set area 0.0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [inst_area $inst]}]
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
@@ -45,6 +51,10 @@ if {$stage eq "floorplan"} {
   set passed [expr {abs($utilization - $core_utilization) <= 0.01}]
   result utilization $passed [format "%.1f %% at the floorplan, target %.1f %%" \
     [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+} elseif {$stage eq "final"} {
+  set passed [expr {$utilization <= $max_final_utilization}]
+  result utilization $passed [format "%.1f %% after routing, at most %.1f %%" \
+    [expr {100 * $utilization}] [expr {100 * $max_final_utilization}]]
 } else {
   set passed [expr {$utilization <= $max_place_utilization}]
   result utilization $passed [format "%.1f %% after placement, at most %.1f %%" \
@@ -77,6 +87,22 @@ foreach inst [$block getInsts] {
 result keepouts [expr {![llength $outside] && ![llength $blocked]}] \
   [format "%d cells outside the core, %d in %d keep-outs %s" [llength $outside] [llength $blocked] \
     [llength $keepouts] [lrange [concat $outside $blocked] 0 4]]
+
+# SLVT share: cells of the SLVT library over all cells, taps and fillers
+# left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE" || [$master getName] eq $tap_cell} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? double($slvt) / $cells : 0.0}]
+result slvt_share [expr {$share <= $max_slvt_share}] [format "%d of %d cells SLVT (%.1f %%), at most %.0f %%" \
+  $slvt $cells [expr {100 * $share}] [expr {100 * $max_slvt_share}]]
 
 # pin sides, layer and order
 set expected [concat {*}[lmap entry $pins_west { expand_pins $entry }] [list $clock_pin] \
@@ -282,6 +308,40 @@ foreach pattern [list $score_registers $feature_registers] {
   }
 }
 result slices [expr {![llength $faults]}] "$slices slices in rows stacked north, bits in order [join $faults {; }]"
+
+# Hold every slice register to its own stretch of its slot's row, as the
+# slice placement laid them out, so that no later step has moved one out.
+set rows [lsort -integer -index 0 [lmap row [$block getRows] { list [lindex [$row getOrigin] 1] $row }]]
+set site [[[lindex $rows 0 1] getSite] getWidth]
+set step [expr {round($slice_pitch * $dbu / $site) * $site}]
+set start [expr {[$core xMin] + (($middle - $slice_bits * $step / 2 - [$core xMin]) / $site) * $site}]
+set span [expr {($feature_slots - 1) * $feature_row_step}]
+set first_feature [expr {([llength $rows] - $span) / 2}]
+set outside {}
+set registers 0
+foreach {pattern first every} [list $score_registers $score_row 0 $feature_registers $first_feature $feature_row_step] {
+  foreach inst [$block getInsts] {
+    set indexes [lrange [regexp -inline $pattern [string map {\\ {}} [$inst getName]]] 1 end]
+    if {![llength $indexes]} continue
+    if {[llength $indexes] == 1} {
+      set indexes [list 0 {*}$indexes]
+    }
+    lassign $indexes slot bit
+    incr registers
+    set row_y [lindex $rows [expr {$first + $slot * $every}] 0]
+    set low [expr {$start + $bit * $step}]
+    set high [expr {$low + $step}]
+    set box [$inst getBBox]
+    if {[$box yMin] != $row_y || [$box xMin] < $low || [$box xMax] > $high} {
+      lappend outside "[$inst getName] at ([microns [$box xMin]], [microns [$box yMin]])"
+    }
+  }
+}
+if {$stage ne "floorplan" && !$registers} {
+  lappend outside "no slice register found"
+}
+result slice_places [expr {![llength $outside]}] \
+  "$registers slice registers, [llength $outside] outside their own stretch of their row [lrange $outside 0 4]"
 
 # routing layers against the limits
 set channel [open signoff/$level.limits.toml]

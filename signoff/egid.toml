@@ -37,3 +37,41 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
+
+# Drivers and loads of every port. The locked budgets above bind the
+# functional mode; the shift mode keeps the same budgets on the functional
+# ports, and the scan ports take half the shift period (the specification,
+# section Test).
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]

@@ -3,6 +3,10 @@
 # design
 set top egid_tile
 set sdc_file constraints/egid_tile_func.sdc
+set modes {
+  func constraints/egid_tile_func.sdc
+  shift constraints/egid_tile_shift.sdc
+}
 set supply_nets {VDD VSS}
 
 # floorplan
@@ -81,3 +85,40 @@ set feature_row_step 3
 # The utilization ceiling leaves room for the clock tree and hold repair.
 set place_density 0.64
 set max_place_utilization 0.65
+
+# The routed tile, clock tree and hold buffers included, keeps some room
+# for an ECO. SLVT is kept to at most 35 % of the cells.
+set max_final_utilization 0.70
+set max_slvt_share 0.35
+
+# clock tree
+# The tree's wires are estimated on M5, where it runs, at 19 ohm/um rather
+# than the platform's 51 for all clock wires. Skew is bounded, since the
+# builder otherwise spends it on timing, to keep every port register within
+# 30 ps of the mean arrival. Setup and hold are repaired in both modes at SS
+# and FF. The hold margin covers the 4 to 6 ps that flat timing of the die
+# reads worse than the tile alone, and the step from estimated to extracted
+# wires.
+set clock_wire_layer M5
+set clock_max_skew 20
+set cts_setup_margin 10
+set cts_hold_margin 12
+
+# routing
+# Global routes keep a quarter of every signal layer free for the detailed
+# router's own detours, as the platform does.
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 10
+
+# repair after routing
+# The routed tile is repaired only where extracted timing leaves less than
+# these in any scene.
+set eco_setup_target 0
+set eco_hold_target 6
+
+# finishing
+set filler_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}
