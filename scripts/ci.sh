@@ -48,6 +48,12 @@ check tile_layout_check make egid_tile-check
 check tile_equivalence make egid_tile-equiv
 check tile_early make egid_tile-early
 
+# top flow through placement on the placed tile's views, with the same checks
+check top_place make egid-place
+check top_layout_check make egid-check
+check top_equivalence make egid-equiv
+check top_early make egid-early
+
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
