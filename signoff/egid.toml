@@ -75,3 +75,11 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# At 16 trees the sum of sixteen signed 8-bit leaves lies in -2048 to 2032,
+# so the 12-bit clamp, which the specification keeps for any tree count,
+# never acts.
+[[coverage.exclude]]
+module = "egid_tile_score_sum"
+text = ["if (total > SCORE_MAX) begin", "end else if (total < SCORE_MIN) begin"]
+reason = "the score clamp cannot act at NUM_TREES = 16: sixteen 8-bit leaves sum to -2048 .. 2032"

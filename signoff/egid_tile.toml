@@ -29,3 +29,11 @@ input_ns = [0.0, 0.6]
 output_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+# At 16 trees the sum of sixteen signed 8-bit leaves lies in -2048 to 2032,
+# so the 12-bit clamp, which the specification keeps for any tree count,
+# never acts.
+[[coverage.exclude]]
+module = "egid_tile_score_sum"
+text = ["if (total > SCORE_MAX) begin", "end else if (total < SCORE_MIN) begin"]
+reason = "the score clamp cannot act at NUM_TREES = 16: sixteen 8-bit leaves sum to -2048 .. 2032"
