@@ -63,6 +63,9 @@ egid-check egid-equiv egid-early: private LIB_FILES = $(egid_LIB_FILES)
 
 $(eval $(call level_rules,egid))
 
+# sign-off reads the tile's view at every corner
+egid-early: $(TILE_VIEW_FILES)
+
 # inputs that the generic rules do not list
 $(BUILD)/egid/synth.digest: $(TILE_VIEWS)/egid_tile_SS.lib $(MACRO_LIBS)
 $(BUILD)/egid/floorplan.digest: flow/egid/floorplan.tcl flow/egid/pins.tcl \
