@@ -57,7 +57,7 @@ set_output_delay {*}$outside -min 0 [get_ports pass_out*]
 # The tester drives scan_in and samples scan_out only at the shift clock, so
 # the shift mode gives both half of its 5 ns period. In the functional mode
 # scan_in reaches no register (scan_en is 0) and scan_out has no neighbor,
-# so only the block's own path to the pin is held to the cycle.
+# so scan_out keeps only 100 ps outside the block for a test pin multiplexer.
 set_input_delay {*}$outside -max $scan_input_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_output_budget [get_ports scan_out*]
@@ -67,6 +67,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # rst_n is asynchronous and enters a two-stage synchronizer near the west
 # pins. Its wire to the first stage is bounded to half a cycle, and hold is
 # cut because the synchronizer, not the timing, resolves a late release.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# Its delay counts from the clock port, not from a register: the bound
+# leaves out the registers' latency, but not that of a reference pin.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 480 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

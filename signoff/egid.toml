@@ -41,7 +41,9 @@ reason = "scan flops are swapped in and stitched into sixteen chains after the f
 # Drivers and loads of every port. The locked budgets above bind the
 # functional mode; the shift mode keeps the same budgets on the functional
 # ports, and the scan ports take half the shift period (the specification,
-# section Test).
+# section Test). In the functional mode scan_in reaches no register, and
+# scan_out is held to 100 ps outside the block, the share of a test pin's
+# multiplexer at the chip's edge, since no neighbor samples it at speed.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -69,6 +71,12 @@ name = "pass_*"
 modes = ["shift"]
 input_ns = [0.0, 0.48]
 output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = "scan_*"
