@@ -13,11 +13,6 @@ PNR = laypnr -exit
 PNR_TIMING_HOOK := tools/hooks/laypnr_timing.tcl
 PNR_VIEWS_HOOK := tools/hooks/laypnr_views.tcl
 
-# simulation of a netlist, in four states with the kit's cell models and
-# their timing paths and checks off
-SIM_VERSION := Poppy 2026-12-14
-SIM_NETLIST = poppy sim -nospecify --timescale 1ns/1ps
-
 # equivalence
 EQUIV_VERSION := eqcheck 0.14.0
 EQUIV_REFERENCE = gatesyn ref --threads $(THREADS)
@@ -51,6 +46,8 @@ sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' \
 cd $$(realpath $(3)) && $(EQUIV) --config job.yaml 2>&1 | tail -3
 endef
 
-# simulation in four states
+# simulation in four states; a netlist runs with the kit's cell models, their
+# timing paths and checks off
 SIM_VERSION := poppy 2026-12-14
 SIM = poppy sim
+SIM_NETLIST = $(SIM) -nospecify --timescale 1ns/1ps
