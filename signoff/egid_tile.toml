@@ -37,3 +37,10 @@ load_ff = 4
 module = "egid_tile_score_sum"
 text = ["if (total > SCORE_MAX) begin", "end else if (total < SCORE_MIN) begin"]
 reason = "the score clamp cannot act at NUM_TREES = 16: sixteen 8-bit leaves sum to -2048 .. 2032"
+
+# The type bits of each pair word are decoded by the top's feeders before the
+# word reaches a tile, so the tile registers only bits 61:0.
+[[allow]]
+what = "unread_input"
+names = ["pair_track[62]", "pair_track[63]", "pair_cluster[62]", "pair_cluster[63]"]
+reason = "bits 63:62 carry the stream word's type, which the top decodes; the tile reads bits 61:0"
