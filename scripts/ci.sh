@@ -48,6 +48,11 @@ check tile_layout_check make egid_tile-check
 check tile_equivalence make egid_tile-equiv
 check tile_early make egid_tile-early
 
+# tile clock tree and routing, its final layout check and the scan shift
+check tile_route make egid_tile-final
+check tile_final_check make egid_tile-final-check
+check tile_scan_shift make egid_tile-shift
+
 # top flow through placement on the placed tile's views, with the same checks
 check top_place make egid-place
 check top_layout_check make egid-check
