@@ -343,10 +343,11 @@ Pass-through bus
 Floorplan
 ---------
 
-The sizes in this section and the three after it rest on the planned tile of
-about 26,000 cells and about 3,300 um2 of cell area. They are estimates until
-the first synthesis gives the tile's area, and the outline is fixed from that
-area at RTL freeze.
+The plan's estimate was a tile of about 26,000 cells and 3,300 um2. With
+``NUM_TREES`` at 16, its upper bound, the synthesized tile has 20,636 cells and
+3,267 um2, or 3,597 um2 with every flip-flop counted as its scan flop (run
+``tile_first_synthesis``). The tile stays about 21% under the cell estimate,
+and the outline below comes from the synthesized area.
 
 The die is a rectangle with two rows of four tiles, north and south of a
 central spine. The spine holds the memories, the feeders, the configuration
@@ -360,12 +361,12 @@ Tile outline
 =====================  ==============================  ====================================
 item                   value                           from
 =====================  ==============================  ====================================
-cell area              about 3,300 um2 (estimate)      26,000 cells
+cell area              3,597 um2                       synthesis, scan flops counted
 utilization            58%                             starting target
-area needed            5,690 um2                       3,300 / 0.58
-core                   about 80 x 72 um                aspect 0.9, whole sites and row
+area needed            6,202 um2                       3,597 / 0.58
+core                   83.052 x 75.06 um               aspect 0.9, whole sites and row
                                                        pairs
-outline                about 82.2 x 74.2 um            core plus a 1.08 um margin
+outline                85.212 x 77.22 um               core plus a 1.08 um margin
 pins                   190, on M5                      55 um of the pin edge at 0.288 um,
                                                        ``clk`` at the middle
 orientation            north row R0, south row MX      pin edge toward the spine
@@ -388,12 +389,13 @@ only where they meet the spine.
 ==========  ===========================================================  ==========
 size        sum                                                          value
 ==========  ===========================================================  ==========
-width       2 x 15 (edge bands) + 4 x 82.2 (tiles) + 3 x 2 (channels)    365 um
-height      2 x 74.2 (tiles) + 48 (spine)                                196 um
+width       15.024 + 14.982 (edge bands) + 4 x 85.212 (tiles) + 3 x      376.866 um
+            2.004 (channels)
+height      2 x 77.22 (tiles) + 48.06 (spine)                            202.5 um
 ==========  ===========================================================  ==========
 
-The channels between the tiles of a row are 2 um wide, which with the tiles'
-own margins puts 4.2 um between tile cores, well under the 10 um limit. They
+The channels between the tiles of a row are 2.004 um wide, which with the
+tiles' own margins puts 4.2 um between tile cores, well under the 10 um limit. They
 hold no cells and carry only power straps.
 
 Spine height
@@ -419,9 +421,9 @@ long buses across the middle of the spine      about 480 nets on M6 at 64 nm pit
 =============================================  ====================================  ========
 
 M6 carries these buses because the macros block M1 to M4. At 48 um the spine
-has 365 x 48 = 17,500 um2, of which the macros take 2,500 um2. The top's own
-15,000 cells take roughly 2,500 um2 (estimate, counting its larger share of
-flip-flops), so the spine is sized by its macros, pins and buses rather than
+has 376.9 x 48.06 = 18,100 um2, of which the macros take 2,500 um2. The
+top's own cells, 8,245 at synthesis against the plan's 15,000 and about 2,800
+um2 once placed with scan, hold and port buffers (run ``egid_first_placement``), so the spine is sized by its macros, pins and buses rather than
 by its cells.
 
 ======  ==========================================================  =====
@@ -461,16 +463,16 @@ k + 4 sit next to the tiles they feed.
 ============  ==========  ==================================  ===============================  =================================
 zone          x (um)      macros                              macro width + 14 um rows         other contents
 ============  ==========  ==================================  ===============================  =================================
-west band     0 to 15     none                                                                 west pins, synchronizer, ready
+west band     0 to 15.0   none                                                                 west pins, synchronizer, ready
                                                                                                registers, pass-through stage 1
-column 0      15 to 99    ``u_cluster_buf``, banks 0 and 4    25.1 + 42 = 67.1 of 84.2         stream feeders, configuration
+column 0      15 to 102   ``u_cluster_buf``, banks 0 and 4    25.1 + 42 = 67.1 of 87.2         stream feeders, configuration
                                                                                                decoder, scheduler
-column 1      99 to 183   ``u_tree_mem``, banks 1 and 5       33.4 + 42 = 75.4 of 84.2         load sequencer, middle of the
+column 1      102 to 189  ``u_tree_mem``, banks 1 and 5       33.4 + 42 = 75.4 of 87.2         load sequencer, middle of the
                                                                                                load bus, reset root
-column 2      183 to 268  banks 2 and 6                       16.7 + 28 = 44.7 of 84.2         argmax halves
-column 3      268 to 350  banks 3 and 7                       16.7 + 28 = 44.7 of 82.2         argmax final stage, running best,
+column 2      189 to 276  banks 2 and 6                       16.7 + 28 = 44.7 of 87.2         argmax halves
+column 3      276 to 362  banks 3 and 7                       16.7 + 28 = 44.7 of 87.2         argmax final stage, running best,
                                                                                                candidate registers
-east band     350 to 365  none                                                                 east pins, pass-through stage 2
+east band     362 to 377  none                                                                 east pins, pass-through stage 2
 ============  ==========  ==================================  ===============================  =================================
 
 Every column also holds its bank read registers, the registers that drive its
