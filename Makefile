@@ -22,6 +22,10 @@ LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
 
+# the GDS merge, which a level with blocks of its own may replace
+GDS_SCRIPT := flow/gds.py
+GDS_OPTIONS :=
+
 # the same libraries at the fast corner, for hold from the clock tree on
 FAST_LIB_FILES := $(subst _SS_,_FF_,$(LIB_FILES))
 
@@ -155,8 +159,8 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.digest
 # merge the cells' layouts into the routed design
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(BUILD)/klayout.lyt
 	@echo "== $(1) gds"
-	klayout -zz -r flow/gds.py -rd tech=$(BUILD)/klayout.lyt -rd lefs="$(LEF_FILES)" \
-	  -rd layout_def=$$(@D)/final.def -rd cells="$(GDS_FILES)" -rd top=$(1) \
+	klayout -zz -r $$(GDS_SCRIPT) -rd tech=$(BUILD)/klayout.lyt -rd lefs="$$(LEF_FILES)" \
+	  -rd layout_def=$$(@D)/final.def -rd cells="$(GDS_FILES)" $$(GDS_OPTIONS) -rd top=$(1) \
 	  -rd out=$$@ 2>&1 | tee $$(@D)/gds.log
 
 # equivalence of the synthesized and the placed netlist with the RTL

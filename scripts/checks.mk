@@ -18,3 +18,47 @@ xcheck-rtl:
 	  tail -n 1 $(BUILD)/xcheck/rtl_$$run.log | grep -qx 'BENCH PASS' || { tail -n 20 $(BUILD)/xcheck/rtl_$$run.log; exit 1; }; \
 	  grep -E 'passed|BENCH' $(BUILD)/xcheck/rtl_$$run.log | tail -n 2; \
 	done
+
+# Time the die flat at SS and FF, both levels' routed netlists with their
+# parasitics, and hold its clock latency and skew to the plan: the tiles'
+# registers within 30 ps of the top's, and the branches' registers within
+# 20 ps of one another.
+FLAT_CORNERS := SS FF
+FLAT_INPUTS := $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb $(TILE_VIEW_FILES)
+flat_env = CORNER=$(1) LEF_FILES="$(LEF_FILES) $(MACRO_LEFS)" \
+  LIB_FILES="$(subst _SS_,_$(1)_,$(LIB_FILES)) $(MACRO_LIBS)" \
+  TOP_NETLIST=$(BUILD)/egid/final.v TOP_SPEF=$(BUILD)/egid/final.spef \
+  TILE_NETLIST=$(BUILD)/egid_tile/final.v TILE_SPEF=$(TILE_VIEWS)/egid_tile_$(1).spef
+
+# Run one flat script at one corner: the script, its report's name, the
+# corner and the checks' own settings.
+define flat_run
+@echo "== egid $(2) at $(3)"
+env $(call flat_env,$(3)) OUT=$(BUILD)/egid/$(2)_$(3).rpt $(4) \
+  $(PNR) scripts/$(1) > $(BUILD)/egid/$(2)_$(3).log 2>&1 \
+  || { grep -E '^(flat|clock):|Error' $(BUILD)/egid/$(2)_$(3).log; exit 1; }
+@cat $(BUILD)/egid/$(2)_$(3).rpt
+
+endef
+
+.PHONY: egid-flat-timing egid-clock-latency
+egid-flat-timing: $(FLAT_INPUTS)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,flat_timing.tcl,flat_timing,$(corner)))
+
+egid-clock-latency: $(FLAT_INPUTS)
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,clock_latency.tcl,clock_latency,$(corner),MAX_TILE_OFFSET=30 MAX_TAP_SPREAD=20))
+
+# Shift random bits through the top's sixteen chains, each through its top
+# segment and its tile's chain, on both levels' final netlists. The chain
+# lengths are those that the scan stage stitched.
+SHIFT_FILES := $(BUILD)/cells/asap7_lvt.v $(BUILD)/egid_tile/final.v $(BUILD)/egid/final.v \
+  macros/fakeram7_128x64.sv macros/fakeregfile_128x64.sv macros/fakeregfile_64x64.sv tb/egid_shift_tb.sv
+
+.PHONY: egid-scan-shift
+egid-scan-shift: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb $(BUILD)/cells/asap7_lvt.v tb/egid_shift_tb.sv
+	@echo "== egid scan shift"
+	$(SIM_NETLIST) $(SHIFT_FILES) --top egid_shift_tb \
+	  $$(sed -n 's/^scan: 16 chains of \([0-9, ]*\) flops.*/\1/p' $(BUILD)/egid/scan.log | tr -d , | \
+	    awk '{ for (i = 1; i <= NF; i++) printf "+length%d=%s ", i - 1, $$i }') \
+	  2>&1 | tee $(BUILD)/egid/shift.log
+	@tail -n 1 $(BUILD)/egid/shift.log | grep -qx 'SHIFT PASS'

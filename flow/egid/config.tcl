@@ -139,3 +139,51 @@ set max_slvt_share 0.35
 # and hold repair of a later netlist.
 set place_density 0.60
 set max_place_utilization 0.45
+
+# clock tree
+# The clock runs from its west pin along the spine's middle to the hub at
+# the die's middle, without loads. From the hub, branches run to a tap in
+# each edge band and each column, and one more to each column's pair of
+# tiles. Trunk and branches are buffered every 60 um. The branches are then
+# padded so that every tap's registers see the clock together, and each
+# tile's pin leads them by the tile's own insertion delay, read from its
+# Liberty view. The tree below each tap is built by the tree builder. Its
+# wires are estimated on M5, at 19 ohm/um rather than the platform's 51.
+set clock_wire_layer M5
+set clock_max_skew 20
+set clock_spacing 60.0
+set clock_lane 1.08
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_hub_buffer BUFx16f_ASAP7_75t_L
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_delay 25.0
+set clock_trim_buffers {
+  BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+set clock_balance_rounds 4
+set tile_clock_arc max_clock_tree_path
+
+# Setup and hold are repaired behind the tree in both modes at SS and FF.
+# The hold margin is small because the timer's aim at sign-off already
+# keeps slack back for crosstalk, and the memories' 50 ps of hold is in
+# their Liberty views.
+set cts_setup_margin 10
+set cts_hold_margin 5
+
+# routing
+# Global routes keep a quarter of every signal layer free for the detailed
+# router's own detours.
+set route_layer_adjustment 0.25
+set route_setup_margin 5
+set route_hold_margin 3
+
+# repair after routing
+set eco_setup_target 0
+set eco_hold_target 2
+
+# finishing
+set filler_cells {
+  FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+}

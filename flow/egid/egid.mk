@@ -3,8 +3,11 @@
 # tile views
 # The top reads each tile by its abstract and its timing views, cut from the
 # tile's database of TILE_VIEWS_SOURCE, one corner in each session. The slow
-# session also writes the abstract and the lengths of the tile's chains.
-TILE_VIEWS_SOURCE ?= place
+# session also writes the abstract and the lengths of the tile's chains. The
+# routed tile gives the views its clock tree, whose insertion delay the
+# top's clock tree needs; the placed tile (place) serves a top that stops
+# at placement.
+TILE_VIEWS_SOURCE ?= final
 TILE_VIEWS := $(BUILD)/egid_tile/views
 TILE_LEF := $(TILE_VIEWS)/egid_tile.lef
 TILE_CHAINS := $(TILE_VIEWS)/egid_tile_chains.txt
@@ -58,7 +61,7 @@ $(BUILD)/egid/%: private LEF_FILES = $(egid_LEF_FILES)
 $(BUILD)/egid/%: private LIB_FILES = $(egid_LIB_FILES)
 $(BUILD)/egid/%: private FAST_LIB_FILES = $(egid_FAST_LIB_FILES)
 $(BUILD)/egid/%: private STAGE_SCRIPT = flow/egid/$(STAGE).tcl
-egid-check egid-equiv egid-early: private LEF_FILES = $(egid_LEF_FILES)
+egid-check egid-final-check egid-equiv egid-early: private LEF_FILES = $(egid_LEF_FILES)
 egid-check egid-equiv egid-early: private LIB_FILES = $(egid_LIB_FILES)
 
 $(eval $(call level_rules,egid))
@@ -73,6 +76,18 @@ $(BUILD)/egid/floorplan.digest: flow/egid/floorplan.tcl flow/egid/pins.tcl \
 $(BUILD)/egid/scan.digest: flow/egid/scan.tcl flow/egid/chains.tcl $(TILE_CHAINS)
 $(BUILD)/egid/place.digest: flow/egid/place.tcl flow/scenes.tcl constraints/egid_shift.sdc \
   $(egid_FAST_LIB_FILES)
+$(BUILD)/egid/cts.digest: flow/egid/cts.tcl flow/egid/clock.tcl flow/egid/timing.tcl
+$(BUILD)/egid/route.digest: flow/egid/route.tcl flow/egid/clock.tcl flow/egid/timing.tcl
+$(BUILD)/egid/eco.digest: flow/egid/eco.tcl flow/egid/timing.tcl
+$(BUILD)/egid/final.digest: flow/egid/finish.tcl flow/egid/timing.tcl
+
+# The top's GDS takes each tile's from the tile's own GDS. The memories have
+# no layout in the kit, so their cells stay empty and sign-off treats them
+# as black boxes.
+$(BUILD)/egid/final.gds: private GDS_SCRIPT = flow/egid/gds.py
+$(BUILD)/egid/final.gds: private GDS_OPTIONS = -rd blocks="$(BUILD)/egid_tile/final.gds" \
+  -rd empty="$(MACRO_NAMES)"
+$(BUILD)/egid/final.gds: flow/egid/gds.py $(BUILD)/egid_tile/final.gds
 
 .PHONY: top
 top: egid-place
@@ -84,3 +99,9 @@ egid-picture: $(BUILD)/egid/place.odb
 	  PNG=$(BUILD)/egid/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 	convert $(BUILD)/egid/place.png -resize 1000x -colors 32 PNG8:runs/egid_first_placement.png
+
+# Write the supply bumps over the finished layout as the [power] sources of
+# the sign-off configuration.
+$(BUILD)/egid/bumps.toml: $(BUILD)/egid/final.odb scripts/bump_points.tcl
+	env LEF_FILES="$(egid_LEF_FILES)" DEF=$(BUILD)/egid/final.def OUT=$@ \
+	  openroad -exit -no_init -no_splash scripts/bump_points.tcl 2>&1 | grep -v '^\[INFO'

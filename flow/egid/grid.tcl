@@ -7,7 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2 feed the spine's rows, and M5 straps join them to the
-# mesh on M8 and M9. The M5 straps stop at the tiles, whose abstracts block
+# mesh on M8 and M9. The mesh's straps stand 5.4 um apart, so that the
+# memories' thin M5 straps run at most half that far to a via stack, and a
+# bump covers three straps of its net. The M5 straps stop at the tiles, whose abstracts block
 # M1 to M6, so that only their stretches in the spine and in the channels
 # remain. The M9 straps are the top's supply pins. Every via stack through
 # M6 and M7 gets a wider cut pitch than the default, whose cuts between M6
@@ -16,8 +18,8 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
