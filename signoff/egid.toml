@@ -1,4 +1,4 @@
-include = "signoff/egid.limits.toml"
+include = ["signoff/egid.limits.toml", "signoff/egid_bumps.toml"]
 design = "designs/egid.json"
 
 [files]
@@ -33,7 +33,7 @@ gds = "build/egid_tile/final.gds"
 lib = { slow = "build/egid_tile/views/egid_tile_SS.lib", typical = "build/egid_tile/views/egid_tile_TT.lib", fast = "build/egid_tile/views/egid_tile_FF.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
@@ -91,3 +91,10 @@ output_ns = [0.0, 2.5]
 module = "egid_tile_score_sum"
 text = ["if (total > SCORE_MAX) begin", "end else if (total < SCORE_MIN) begin"]
 reason = "the score clamp cannot act at NUM_TREES = 16: sixteen 8-bit leaves sum to -2048 .. 2032"
+
+# The asynchronous reset enters the two-stage synchronizer of u_reset.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters the two-stage synchronizer u_reset.u_sync"
