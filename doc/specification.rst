@@ -664,3 +664,15 @@ tile  top chain through chain 0   top chain through chain 1
 ASAP7 scan flops have only an inverted output, so each flop inverts the bit it
 passes on. A bit shifted through a chain of n flops leaves inverted when n is
 odd, and the scan shift simulation expects that for every chain.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6e82597`` ("Hold ready low through short reset
+pulses, and add the top testbench"), the last change under ``rtl/`` and
+``macros/``. Both levels were routed and signed off from it. After the freeze
+an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, and is then made as an ECO (a patch under ``eco/`` applied to a
+copy, with its own sign-off configuration), so that the frozen design still
+rebuilds. At the freeze the tile's outline is 85.212 x 77.22 um and the top's
+die 376.866 x 202.5 um.
