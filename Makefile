@@ -39,7 +39,10 @@ egid_tile_RTL := rtl/egid_pkg.sv rtl/egid_icg.sv rtl/egid_sync.sv \
   $(sort $(wildcard rtl/egid_tile*.sv))
 egid_tile_SDC := constraints/egid_tile_func.sdc constraints/egid_tile_common.sdc
 egid_tile_EARLY := $(BUILD)/signoff_early_tile
-egid_tile_SIGNOFF := $(BUILD)/signoff_tile
+# A level's whole sign-off writes to the command's default folder, where the
+# top's check of its hardened blocks looks for their runs.
+egid_tile_SIGNOFF := $(BUILD)/signoff/egid_tile
+egid_SIGNOFF := $(BUILD)/signoff/egid
 
 FLOW_COMMON := flow/common.tcl flow/pins.tcl flow/dft.tcl flow/slices.tcl \
   $(PNR_TIMING_HOOK) tools/tools.mk

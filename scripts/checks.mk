@@ -62,3 +62,12 @@ egid-scan-shift: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb $(BUILD)/c
 	    awk '{ for (i = 1; i <= NF; i++) printf "+length%d=%s ", i - 1, $$i }') \
 	  2>&1 | tee $(BUILD)/egid/shift.log
 	@tail -n 1 $(BUILD)/egid/shift.log | grep -qx 'SHIFT PASS'
+
+# Rebuild both levels to GDS, run the project's own checks, then the whole
+# sign-off of the tile and of the top, in that order.
+.PHONY: signoff
+signoff:
+	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift xcheck-rtl
+	$(MAKE) egid_tile-signoff
+	$(MAKE) egid-gds egid-final-check egid-flat-timing egid-clock-latency egid-scan-shift
+	$(MAKE) egid-signoff
