@@ -114,6 +114,11 @@ set static_nets {scan_en test_mode}
 set static_fanout 32
 set static_buffer BUFx4_ASAP7_75t_L
 
+# Each buffer above the static trees' first level drives up to 32 buffers
+# over a quarter of the spine, whose routed wires read about 30% slower than
+# their estimate, so these buffers are sized up after placement.
+set static_upper_buffer BUFx12f_ASAP7_75t_L
+
 # pass-through stages
 # The flops of each stage are fixed in their band, each in the row of its
 # pin and in pin order along the row, so that placement and repair cannot

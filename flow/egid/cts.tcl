@@ -83,6 +83,16 @@ estimate_parasitics -placement
 foreach port $static_nets {
   keep_buffer_tree $port 0
 }
+
+# Size up the buffers above each tree's first level.
+set upper_master [[ord::get_db] findMaster $static_upper_buffer]
+foreach inst [$block getInsts] {
+  if {[regexp "^([join $static_nets |])_tree_(\\d+)_\\d+_buffer\$" [$inst getName] -> port tree_level]
+      && $tree_level > 1} {
+    $inst swapMaster $upper_master
+    puts "cts: [$inst getName] is now $static_upper_buffer"
+  }
+}
 repair_design -slew_margin 20
 foreach port $static_nets {
   keep_buffer_tree $port

@@ -13,7 +13,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M1 to M6, so that only their stretches in the spine and in the channels
 # remain. The M9 straps are the top's supply pins. Every via stack through
 # M6 and M7 gets a wider cut pitch than the default, whose cuts between M6
-# and M7 break their spacing rule.
+# and M7 break their spacing rule. A stack from M5 to M8 takes at most eight
+# rows of cuts, since under a whole M8 strap its M6 pads would be 1.15 um
+# tall, against the 0.64 um that M6 allows.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -22,7 +24,7 @@ add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.
 add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
 
 # The default via arrays between M8 and M9 break the spacing of their cuts,
 # so their pitch is set.
@@ -43,4 +45,4 @@ define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeregfile_128x
   -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
 add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.27
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 8

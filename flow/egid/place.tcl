@@ -44,6 +44,27 @@ detailed_placement
 improve_placement
 check_placement
 
+# Keep the buffer at each switching port out of the later repairs, whose
+# setup passes would otherwise take some out and leave a gate at the port.
+set kept_port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in [concat $clock_pin $static_nets]} continue
+  if {[$bterm getIoType] eq "INPUT"} {
+    set iterms [$net getITerms]
+  } else {
+    set iterms [lmap iterm [$net getITerms] { if {![$iterm isOutputSignal]} continue; set iterm }]
+  }
+  set buffer [[lindex $iterms 0] getInst]
+  if {[llength $iterms] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
+    puts "place: port [$bterm getName] has no buffer of its own"
+    continue
+  }
+  $buffer setDoNotTouch 1
+  incr kept_port_buffers
+}
+puts "place: $kept_port_buffers port buffers kept"
+
 # check, report and save
 check_modes
 check_supplies
