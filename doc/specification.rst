@@ -492,24 +492,25 @@ Clocking
 shift. The setup uncertainty is 29 ps and the hold uncertainty 8 ps.
 
 The clock enters at the west edge at the spine's mid-height. A trunk with no
-loads carries it to the middle of the spine (x = 182 um), and from there
-branches of equal delay run to a tap in each column and in each edge band. Each
-branch is matched to the longest, 175 um. At the planning figure of about
-50 ps for 100 um of repeated wire, the trunk takes about 91 ps, each branch
-about 87 ps and a column's local tree about 40 ps, so the top's insertion delay
-is about 220 ps (estimate). A trunk from west to east would instead put the
-west port registers about 80 ps ahead of the mean arrival.
+loads carries it to the middle of the spine (x = 188.4 um), and from there
+branches of equal delay run to a tap in each column and in each edge band, and
+to each tile's ``clk`` pin. The plan estimated the top's insertion delay at
+about 220 ps from about 50 ps for 100 um of repeated wire. The routed top
+measures about 430 ps at SS and 263 ps at FF (run ``egid_first_route``),
+because every register must wait for the far tiles' pins, about 250 ps from
+the port, plus the tile's own 182 ps. A trunk from west to east would instead
+put the west port registers about 80 ps ahead of the mean arrival.
 
-==========  ========  ====================
-tap         x (um)    from x = 182 um (um)
-==========  ========  ====================
-west band   7.5       175
-column 0    56        126
-column 1    140       42
-column 2    224       42
-column 3    309       126
-east band   357.5     175
-==========  ========  ====================
+==========  ========  ======================
+tap         x (um)    from x = 188.4 um (um)
+==========  ========  ======================
+west band   7.5       180.9
+column 0    57.6      130.8
+column 1    144.8     43.6
+column 2    232.1     43.7
+column 3    319.3     130.9
+east band   369.4     181.0
+==========  ========  ======================
 
 The taps arrive within 20 ps of one another, which keeps every port register
 well within the 30 ps of the mean arrival that the sign-off clocks check
