@@ -1,4 +1,19 @@
 name,figure,value
+egid,bench_event_cycles,384
+egid,bench_event_latency_cycles,373
+egid,cell_area_um2,2815.27
+egid,core_area_um2,18112.2
+egid,die_area_um2,76315.4
+egid,excepted_endpoints,4
+egid,exceptions,4
+egid,hold_slack_ns,0.010177
+egid,max_delays_ns,0.48
+egid,period_ns,0.96
+egid,power_mw,210.986
+egid,setup_slack_ns,0.087505
+egid,synth_cells,8239
+egid,timed_endpoints,18418
+egid,wire_length_um,299193
 egid_tile,bench_tile_latency_cycles,12
 egid_tile,cell_area_um2,4102.97
 egid_tile,core_area_um2,6233.88

@@ -21,5 +21,5 @@ egid_first_route       clock tree  +2.2    0     +18.3                 2398.9
 egid_first_route       groute      -37.2   -87   +27.0  574            2529.8
 egid_first_route       route       +10.2   0     +27.2  0         0    2761.9
 egid_second_route      route       +6.8    0     +24.4  0         0    2789.6
-egid_second_route      sign-off    +87.5   0     +29.2                  2789.6
+egid_second_route      sign-off    +87.5   0     +29.2            0    2815.3
 =====================  ==========  ======  ====  =====  ========  ===  ======
