@@ -108,7 +108,7 @@ or check last passed.
        every register file keeps 14 um of rows on its pin side, and the
        spine is 48 um tall.
      - The floorplan check script and the top's placement run
-     - passed, run ``egid_first_route`` (final layout check)
+     - passed, run ``egid_second_route`` (final layout check)
    * - 10
      - A clock trunk run from west to east puts the west port registers
        about 80 ps ahead of the mean arrival and the east ones about 90 ps
@@ -119,7 +119,7 @@ or check last passed.
        at most 20 ps apart.
      - Sign-off check ``clocks`` at SS and FF, and the clock latency and
        skew script over both levels
-     - passed, run ``egid_first_route`` (sign-off ``clocks``, skew 30.2 ps flat)
+     - passed, runs ``egid_first_route`` and ``egid_second_route`` (sign-off ``clocks``, taps 15.7 ps apart)
    * - 11
      - The spine holds 32 mW of macros in about 0.0175 mm2, and every tile's
        current also passes through the top's mesh, so the top's drop is
@@ -129,7 +129,7 @@ or check last passed.
      - The limit is shared as 0.5% inside a tile and 2.5% in the top, with
        source points over the spine in every column.
      - Sign-off check ``ir`` at both levels
-     - passed, runs ``tile_signoff_pass`` (0.37%) and ``egid_first_route`` (2.23%)
+     - passed, runs ``tile_signoff_pass`` (0.37%) and ``egid_second_route`` (2.25%)
    * - 12
      - Near the wrap of the bunch-crossing number (3563 followed by 0), a
        plain comparison calls the newer event older and drops the wrong one.
