@@ -23,3 +23,9 @@ proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::platform/rcx_patterns.rules]
 }
+
+# Mend what routing left on a routed database, such as a ring of wire on a
+# net that an ECO extended, and give the number of faults left.
+proc mend_routed_wiring {} {
+  finish_route
+}
