@@ -237,6 +237,7 @@ endef
 $(eval $(call level_rules,egid_tile))
 
 include flow/egid/egid.mk
+include flow/egid_floor/egid_floor.mk
 
 include scripts/checks.mk
 include scripts/pin_order.mk

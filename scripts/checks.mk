@@ -27,26 +27,28 @@ FLAT_CORNERS := SS FF
 FLAT_INPUTS := $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb $(TILE_VIEW_FILES)
 flat_env = CORNER=$(1) LEF_FILES="$(LEF_FILES) $(MACRO_LEFS)" \
   LIB_FILES="$(subst _SS_,_$(1)_,$(LIB_FILES)) $(MACRO_LIBS)" \
-  TOP_NETLIST=$(BUILD)/egid/final.v TOP_SPEF=$(BUILD)/egid/final.spef \
+  TOP_NETLIST=$(2)/final.v TOP_SPEF=$(2)/final.spef \
   TILE_NETLIST=$(BUILD)/egid_tile/final.v TILE_SPEF=$(TILE_VIEWS)/egid_tile_$(1).spef
 
 # Run one flat script at one corner: the script, its report's name, the
-# corner and the checks' own settings.
+# corner, the checks' own settings and the top's build folder.
 define flat_run
-@echo "== egid $(2) at $(3)"
-env $(call flat_env,$(3)) OUT=$(BUILD)/egid/$(2)_$(3).rpt $(4) \
-  $(PNR) scripts/$(1) > $(BUILD)/egid/$(2)_$(3).log 2>&1 \
-  || { grep -E '^(flat|clock):|Error' $(BUILD)/egid/$(2)_$(3).log; exit 1; }
-@cat $(BUILD)/egid/$(2)_$(3).rpt
+@echo "== $(notdir $(5)) $(2) at $(3)"
+env $(call flat_env,$(3),$(5)) OUT=$(5)/$(2)_$(3).rpt $(4) \
+  $(PNR) scripts/$(1) > $(5)/$(2)_$(3).log 2>&1 \
+  || { grep -E '^(flat|clock):|Error' $(5)/$(2)_$(3).log; exit 1; }
+@cat $(5)/$(2)_$(3).rpt
 
 endef
 
+CLOCK_LATENCY_LIMITS := MAX_TILE_OFFSET=30 MAX_TAP_SPREAD=20
+
 .PHONY: egid-flat-timing egid-clock-latency
 egid-flat-timing: $(FLAT_INPUTS)
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,flat_timing.tcl,flat_timing,$(corner)))
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,flat_timing.tcl,flat_timing,$(corner),,$(BUILD)/egid))
 
 egid-clock-latency: $(FLAT_INPUTS)
-	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,clock_latency.tcl,clock_latency,$(corner),MAX_TILE_OFFSET=30 MAX_TAP_SPREAD=20))
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,clock_latency.tcl,clock_latency,$(corner),$(CLOCK_LATENCY_LIMITS),$(BUILD)/egid))
 
 # Shift random bits through the top's sixteen chains, each through its top
 # segment and its tile's chain, on both levels' final netlists. The chain
