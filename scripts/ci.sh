@@ -35,12 +35,21 @@ check cases_current python3 model/gen_cases.py --check
 check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
 check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
 
+# release 1.1: the patched sources, their model and cases, and the
+# function checks by the sign-off command on the patched RTL and bench
+check floor_source make egid_floor-source
+check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
+check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
+check signoff_floor_function signoff run signoff/egid_floor.toml --only lock,design,bench --out build/ci/signoff_floor_function
+
 # four-state reset check of the control outputs
 check reset_xcheck make xcheck-rtl
 
 # coverage and mutants of both benches
 check signoff_tile_mutants signoff run signoff/egid_tile.toml --only coverage,mutants -j 8 --out build/ci/signoff_tile_mutants
 check signoff_top_mutants signoff run signoff/egid.toml --only coverage,mutants -j 8 --out build/ci/signoff_top_mutants
+
+check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
 
 # tile flow through placement, with its layout check, equivalence and early sign-off
 check tile_place make egid_tile-place
