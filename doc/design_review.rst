@@ -7,10 +7,13 @@ against the floorplan, timing budgets across the tile boundary and the
 corners, the clock and power plans, and the block's own hazards. Only faults
 that a failing case shows are listed. Rows 1 to 11 come from that check, and
 rows 12 to 16 are cases found after the plan was fixed, handled the same way.
-Every fix is now part of the specification or of the interface document.
+Rows 17 to 20 come from the same check of the release 1.1 change, the
+candidate score floor made as an ECO on the routed 1.0 top. Every fix is now
+part of the specification or of the interface document.
 
 The status names the run, recorded under ``runs/``, in which the covering test
-or check last passed.
+or check last passed. A row marked open names the runs that will cover it,
+none of which has been recorded yet.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +181,55 @@ or check last passed.
      - Top bench run ``reset`` and its check that ready is low whenever
        logic behind it is in reset
      - passed, run ``release_1_0``
+   * - 17
+     - Load address 99 was ignored in release 1.0, but every 1.0 image sends
+       it as the high half of word 49, beside ``hits_min0`` and
+       ``hits_min1``. Read as a plain floor, an image padded with ones sets a
+       floor of -1, and a cluster whose best track scored -40 loses its match
+       with nothing to show why.
+     - medium
+     - The floor is enabled only when bit 12 of the word is set and bits
+       31:13 are clear, so words of all zeros or all ones keep the 1.0
+       candidates.
+     - ECO bench case ``top_floor_off``: address 99 at zero, at all ones and
+       at random values with bit 12 clear, each compared word for word with
+       the 1.0 rule by the case generator and by the bench
+     - open: covered by ECO bench case ``top_floor_off``
+   * - 18
+     - The sixteen top chains must differ by at most one flop. With all 13
+       floor flops stitched into the nearest chain, that chain grows 12 or 13
+       flops longer than the rest, and its inversion flips.
+     - medium
+     - One new flop goes into each of the 13 shortest chains. The shift
+       simulation and the scan files take every chain's length and inversion
+       from the ECO netlist.
+     - The top's scan shift bench through every chain of the ECO netlist
+       (``make egid_floor-scan-shift``), and the hand-off scan files
+     - open: covered by ``egid_floor-scan-shift`` and the hand-off scan
+       files
+   * - 19
+     - The released spine rows hold a filler in every free site. A placement
+       that keeps every 1.0 cell finds no site for the new cells, and one
+       that deletes fillers breaks the frozen placement rule.
+     - medium
+     - The ECO removes the fillers in a window around the candidate
+       registers, places and routes the new cells and fills the rows again.
+       The frozen rule exempts only the removed fillers, listed with their
+       reason in ``signoff/egid_floor.toml``, and the ECO's targets count
+       them.
+     - Sign-off check ``frozen`` of the ECO (placement, pins, pin order,
+       outline) and ``drc`` on the ECO layout
+     - open: covered by the ECO sign-off checks ``frozen`` and ``drc``
+   * - 20
+     - Tile 3's clock branch passes through the east spine near the
+       candidate logic and arrives about 145 ps before the top's registers,
+       because the tile's own tree follows it. Floor flops hung on its
+       nearest buffer carry that skew into their paths.
+     - low
+     - The new flops hang only on leaf buffers of the top's own register
+       tree, chosen so that their latency matches the candidate registers'.
+     - The ECO's clock latency report of the new flops against the candidate
+       registers (``make egid_floor-clock-latency``), and sign-off checks
+       ``clocks`` and ``slack``
+     - open: covered by ``egid_floor-clock-latency`` and the ECO sign-off
+       checks ``clocks`` and ``slack``

@@ -180,6 +180,12 @@ takes at most 140 cycles. Track words keep flowing throughout. Events whose
 cluster header comes after the load start only after the copy and are scored
 with the new ensemble.
 
+From release 1.1 the copy also writes the score floor, at load address 99,
+about 100 cycles after it starts. By then every event ahead of the load has
+given its last candidate, so those events keep the old floor and the events
+after the load are judged by the new one (the specification, section Score
+floor). In release 1.0 address 99 was ignored.
+
 Candidates
 ----------
 
@@ -190,6 +196,12 @@ back-pressure. ``cand_last`` is high with the last word of an event and low in
 every other cycle. ``cand_data`` keeps the last word between candidates, and
 is undefined after a reset until the first candidate. Events leave in the
 order in which they start, and the words of two events never interleave.
+
+From release 1.1 a cluster whose best track scores below the enabled floor
+of the loaded ensemble gives a word with ``match`` clear and track index and
+score 0, like a cluster with no valid, in-window pair. In release 1.0 the best
+track always gave a match. With the floor disabled, as in any image that pads
+load address 99 with zeros or ones, the words are those of release 1.0.
 
 Under the regionizer's rule that every word of an event arrives within 200
 cycles of the start of its 468-cycle period, the last candidate of an event
@@ -320,12 +332,13 @@ Load words
 ~~~~~~~~~~
 
 A word with ``load_valid`` high writes the node, leaf or setting fields at
-``load_addr``, and addresses outside the map are ignored. The eight tiles
-receive the same words in the same cycles. A pair offered two or more cycles
-after the last load word is scored with the new values. The last pair that
-should use the old values must be offered at least ``TILE_LATENCY`` cycles
-before the first load word. Pairs inside that window are scored with a mix of
-old and new values, and the top never offers any.
+``load_addr``, and addresses outside the map are ignored. The tile ignores
+address 99 in both releases, and from release 1.1 the top reads it as the score
+floor. The eight tiles receive the same words in the same cycles. A pair
+offered two or more cycles after the last load word is scored with the new
+values. The last pair that should use the old values must be offered at least
+``TILE_LATENCY`` cycles before the first load word. Pairs inside that window
+are scored with a mix of old and new values, and the top never offers any.
 
 Tile reset
 ~~~~~~~~~~
@@ -369,6 +382,11 @@ and is seen only through the candidates.
        (10 bits), ``hits_min0``, ``hits_min1`` (4 bits)
      - Kept (undefined at power-up)
      - Only during a load copy, from load addresses 96 to 98
+   * - Score floor (release 1.1)
+     - 12-bit signed floor and an enable bit, in the top
+     - Kept (undefined at power-up)
+     - Only during a load copy, from load address 99. Enabled when bit 12 of
+       the word is set and bits 31:13 are clear.
    * - Loaded mark
      - 1 bit
      - Clear
@@ -388,11 +406,13 @@ and is seen only through the candidates.
 
 The loaded mark cannot change while an event is being scored, because a load
 waits for the events ahead of it and holds the later ones. Every candidate of
-one event therefore carries the same ``not_loaded`` value. Pairing and
-dropping both work on the oldest waiting events, so the counts of an event are
-the events of each stream that came between it and the previous kept event in
-stream order, and each drop is reported by exactly one event. Events dropped by
-a reset are not counted.
+one event therefore carries the same ``not_loaded`` value. For the same reason
+the score floor cannot change while an event is being scored, so every cluster
+of an event is judged by the floor loaded with the ensemble that scored it.
+Pairing and dropping both work on the oldest waiting events, so the counts of
+an event are the events of each stream that came between it and the previous
+kept event in stream order, and each drop is reported by exactly one event.
+Events dropped by a reset are not counted.
 
 Reset
 -----
@@ -433,12 +453,14 @@ edge, that edge is A0 or R0.
 At power-up the ready outputs are defined from A2 on and the candidate outputs
 from A4 on. A reset drops every event that has not given all its candidates,
 every waiting or running load, every configuration packet in progress and the
-lost-event counts, and it clears the loaded mark. Candidates keep leaving until
-A4, so an event that completes before A4 is whole, and an event cut by the
-reset ends without ``cand_last``. A memory word whose high half is accepted
-after ``rst_n`` falls, at A0 to A2, may or may not be written, so write it
-again after the reset. The tree memory otherwise keeps its contents, and a
-load command alone restores the ensemble.
+lost-event counts, and it clears the loaded mark. In release 1.1 the score
+floor is kept, like the tiles' ensemble, and the next load writes it again
+before it sets the loaded mark. Candidates keep leaving until A4, so an event
+that completes before A4 is whole, and an event cut by the reset ends without
+``cand_last``. A memory word whose high half is accepted after ``rst_n`` falls,
+at A0 to A2, may or may not be written, so write it again after the reset. The
+tree memory otherwise keeps its contents, and a load command alone restores the
+ensemble.
 
 After the reset each stream drops every word until its first header. A header
 offered at R6 is accepted and opens the first event, or starts a configuration
@@ -480,6 +502,11 @@ Where requests meet
      - The order on the cluster stream decides. Events whose cluster header
        came before the command are scored with the old ensemble, the later
        ones with the new one.
+   * - Floor write and the candidates of earlier events (release 1.1)
+     - Never meet. The floor is written at the 100th word of the copy, which
+       starts only after the last pair of every earlier event has left the
+       tiles, and a cluster closes within four cycles of its last pair. The
+       assertion ``floor_waits_for_open_clusters`` in the top checks this.
    * - Load waits on a cluster event whose tracks never come
      - When the oldest waiting cluster event ahead of the load has had no
        track header for 512 consecutive cycles, and no track event is
@@ -530,6 +557,7 @@ Words out of place
      - Addresses wrap to 0, from image 1 into image 0, and later words
        overwrite earlier ones.
    * - Load of an image that was never written
-     - Copies undefined values and sets the loaded mark.
+     - Copies undefined values, the score floor included from release 1.1,
+       and sets the loaded mark.
    * - Bunch-crossing number 3564 to 4095
      - Must not be sent. The pairing of such an event is not specified.

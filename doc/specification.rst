@@ -15,6 +15,14 @@ The word formats, the arithmetic and the ordering rules below are exact.
 The reference model (``model/egid_model.py``) follows them bit for bit, and
 the testbenches compare the RTL with it.
 
+Release 1.1 adds a score floor to each ensemble image. A cluster whose best
+track scores below the floor of the loaded ensemble gives no match. This is
+the only functional change from release 1.0. It lies in the top partition
+alone and was made as an ECO on the routed 1.0 top (see `RTL freeze`_), and
+the patched copy of the reference model that the ECO builds follows the floor
+rule. Where a rule below changes with it, the text marks the release 1.1
+change and gives the 1.0 rule.
+
 Streams and words
 -----------------
 
@@ -152,7 +160,9 @@ Configuration
 
 The tree memory holds two ensemble images of 64 words of 64 bits. Image
 ``i`` word ``w`` lies at address ``64 i + w``. A load command copies one
-image to the node and setting registers of all eight tiles at once.
+image to the node and setting registers of all eight tiles at once. From
+release 1.1 the same copy also loads the score floor register in the top
+(see `Score floor`_).
 
 The order on the cluster stream decides which events a load applies to.
 From the cycle after a load command is accepted until its copy has finished,
@@ -187,10 +197,54 @@ address         contents
 96              ``win_eta`` in bits 11:0, ``win_phi`` in bits 27:16, unsigned
 97              ``chi2_edge0`` 9:0, ``chi2_edge1`` 19:10, ``chi2_edge2`` 29:20
 98              ``hits_min0`` 3:0, ``hits_min1`` 7:4
+99              score floor 11:0, floor enable 12, bits 31:13 clear to
+                enable (release 1.1, ignored in 1.0)
 others          ignored
 ==============  ===========================================================
 
-Unused bits of a used address are ignored.
+Unused bits of a used address are ignored. Address 99 is the exception,
+because its bits 31:13 take part in the enable.
+
+Score floor
+~~~~~~~~~~~
+
+The score floor is the release 1.1 change. Load address 99, the high half of
+image word 49, carries the score floor of the ensemble. The tiles ignore this
+address, and a 13-bit register in the top takes the word when the load bus
+carries it. In release 1.0 address 99 was ignored everywhere.
+
+=======  ===========  ======================================================
+bits     field        meaning
+=======  ===========  ======================================================
+11:0     ``floor``    lowest score that still gives a match, signed
+12       enable       set to enable the floor
+31:13    none         must be 0, or the floor is disabled
+=======  ===========  ======================================================
+
+The floor is enabled only when bit 12 is set and bits 31:13 are clear. When
+it is disabled, every candidate is as in release 1.0. Every 1.0 image sends
+address 99, because word 49 also carries ``hits_min0`` and ``hits_min1`` in
+its low half, and the enable rule keeps those images working. An image that
+pads address 99 with zeros or with ones keeps its 1.0 results.
+
+You set the floor in the image, in the high half of memory word 49 (the
+second configuration data word of that memory word). To enable a floor F
+from -2048 to 2047, write ``0x1000 + (F mod 4096)``, for example ``0x1FD8``
+for -40. To keep the 1.0 results, write 0. All ones, and any value with bit 12
+clear, disable the floor as well.
+
+The floor that judges an event is the one loaded with the ensemble that scored
+it. A load starts only after every event whose cluster header came before it
+has issued its last pair and that pair has left the tiles. Address 99 is the
+100th word of the copy, so the floor register changes about 100 cycles after
+the copy starts. The last candidate of an earlier event is built within four
+cycles after its last pair leaves the tiles, in the three argmax stages and the
+close of the cluster. The floor therefore never changes while an earlier event
+still has a cluster open, and events after the load start only once the copy
+has finished. The assertion ``floor_waits_for_open_clusters`` in the top's RTL
+checks this in every simulation. When the floor is written, no event ahead of
+the load may be waiting or sending pairs, no pair may be in the broadcast or
+the tiles, and none may have left the tiles in the four cycles before.
 
 Scoring
 -------
@@ -277,6 +331,17 @@ highest score. Among equal scores the lowest track index wins. A cluster
 with no such pair gives a candidate with ``match`` clear and with track index
 and score 0.
 
+The release 1.1 change adds a floor to this rule. When the loaded ensemble
+has its floor enabled, a best track whose score is below the floor, compared
+as signed numbers, is no match. Its candidate reads as for a cluster with no
+valid, in-window pair, with ``match`` clear and track index and score 0, and
+every other field is unchanged. A score equal to the floor is a match. In
+release 1.0 the best track always gave a match. Applying the floor to the
+best track alone gives the same word as dropping every pair below the floor
+first. The highest score at or above the floor is the highest score overall
+whenever that reaches the floor, there is none otherwise, and ties are broken
+as before.
+
 Candidates leave in cluster order, one a cycle at most, with ``cand_valid``
 high for one cycle each. ``cand_last`` is high with the last candidate of an
 event and low in every cycle without a candidate. ``cand_data`` keeps the last
@@ -298,7 +363,9 @@ bits       field                  meaning
 3          ``clu_overflow``       the event had more than 24 clusters
 2          ``trk_overflow``       the event had more than 128 tracks
 1          ``empty``              the event had no clusters
-0          ``match``              a valid, in-window track was found
+0          ``match``              a valid, in-window track was found, at or
+                                  above the floor when one is enabled
+                                  (release 1.1)
 =========  =====================  =============================================
 
 Reset
@@ -310,6 +377,13 @@ ensemble have no reset. A reset clears the loaded mark, so until the next load
 has finished every candidate carries ``not_loaded`` with ``match`` clear,
 track index 0 and score 0. The tree memory keeps its contents, so a load
 command alone restores the ensemble.
+
+In release 1.1 the score floor register has no reset either. It keeps its
+value through a reset, and at power-up it is undefined until the first load
+sends address 99. A reset clears the loaded mark as in release 1.0, and only
+a whole copy sets it again, which writes the floor with its ensemble. A floor
+kept through a reset, or undefined after power-up, therefore never judges a
+candidate.
 
 A reset drops every event that has not given all its candidates, every
 pending configuration packet and the lost-event counts. Both ready outputs
@@ -530,6 +604,12 @@ leaves before the tap. Both clock pins of a register file take ``clk``. Flat
 timing over both levels checks the result at SS and FF, and the project's
 clock latency and skew script reports each tap and each tile.
 
+The 13 flops that release 1.1 adds take their clock from leaf buffers of the
+top's own register tree, chosen so that their latency matches that of the
+candidate registers. They never hang on a tile's branch. Tile 3's branch
+passes near the candidate logic and arrives about 145 ps before the top's
+registers, because the tile's own tree follows it.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -661,7 +741,17 @@ Each tile has two chains and the top has sixteen. Top chain k begins at
 ``scan_in[k]`` with a segment of top registers, continues through chain
 k mod 2 of tile k div 2, and ends at ``scan_out[k]``. The two chains of a tile
 differ in length by at most one flop, and the top's segments are sized so that
-the sixteen chains do too.
+the sixteen chains do too. Release 1.1 stitches one of its 13 new flops into
+each of the 13 shortest top chains, so the sixteen chains still differ by at
+most one flop: 2,474 or 2,475 flops, against 2,473 or 2,474 in 1.0. The new
+flop goes at the end of its chain, after the tile and ahead of the
+``scan_out`` port's buffer, and drives it through a buffer of its own. That
+net carries scan data alone and runs to the east edge past the candidate
+logic, so no 1.0 functional net grows, whereas a place inside a top segment
+would have drawn up to 200 um of wire from far 1.0 registers. Each scan flop
+passes its bit on inverted, so a chain that gains a flop also changes its
+inversion. The scan shift simulation and the hand-off scan files take every
+chain's length and inversion from the ECO netlist.
 
 ====  ==========================  ==========================
 tile  top chain through chain 0   top chain through chain 1
@@ -691,3 +781,31 @@ failing test, and is then made as an ECO (a patch under ``eco/`` applied to a
 copy, with its own sign-off configuration), so that the frozen design still
 rebuilds. At the freeze the tile's outline is 85.212 x 77.22 um and the top's
 die 376.866 x 202.5 um.
+
+Release 1.1 is such an ECO. The 1.0 RTL, scripts and layouts stay buildable as
+they are, and ``eco/`` holds the change as patches to the RTL, the reference
+model and the testbench, which make applies to a copy in the build folder. The
+floor is estimated at about 80 cells in the top: 13 scan flops, the decode of
+load address 99, a 12-bit signed compare and the gating of ``match``, track
+index and score. The compare sits in front of the candidate register, on a path
+that starts at the running-best registers, and the change adds no port, clock
+or timing exception.
+
+The ECO works on the routed 1.0 top database with every 1.0 cell fixed. The
+released spine rows hold a filler in every free site, so the ECO first removes
+the fillers in a window around the candidate registers in column 3 and places
+the new cells there. It then clocks and stitches the new flops as described in
+`Clocking`_ and `Test`_, repairs timing, routes incrementally, fills the rows
+again and writes the GDS. The ECO has its own sign-off configuration, with
+the same locked limits as the top. It holds the ports, pins, pin order,
+outline and the placement of every 1.0 cell to the routed 1.0 top. Sign-off
+leaves fillers out of that rule, so the fillers that the ECO removed, 1,259 in
+a window of 36 x 12 um, are listed with the reason in a file beside the
+configuration that make holds to the ECO's own record. Repair may size or
+buffer only the ECO's own cells and nets. The tiles are not touched and keep
+their 1.0 views and sign-off.
+
+The ECO came to 105 cells against the estimate of about 80: the floor unit
+synthesizes to 86 (13 flops, 20 gates on the pair fields and 53 for the
+decode and the compare), each of the 13 chains it joins has a buffer, and
+repair added 6.
