@@ -65,11 +65,22 @@ egid-scan-shift: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb $(BUILD)/c
 	  2>&1 | tee $(BUILD)/egid/shift.log
 	@tail -n 1 $(BUILD)/egid/shift.log | grep -qx 'SHIFT PASS'
 
-# Rebuild both levels to GDS, run the project's own checks, then the whole
-# sign-off of the tile and of the top, in that order.
+# Hold the rebuilt 1.0 layouts to the release: release 1.1 keeps the 1.0
+# sources and scripts, so both routed DEFs must equal, byte for byte, those
+# of the 1.0 release run, whose digests runs/release_1_0_def.sha256 keeps.
+.PHONY: release-1.0-check
+release-1.0-check: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb runs/release_1_0_def.sha256
+	@echo "== routed 1.0 DEFs against the 1.0 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_0_def.sha256
+
+# Rebuild the tile, the 1.0 top and the release 1.1 ECO top to GDS, run the
+# project's own checks, then the whole sign-off of the tile and of the 1.1
+# top, in that order.
 .PHONY: signoff
 signoff:
-	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift xcheck-rtl
+	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift
 	$(MAKE) egid_tile-signoff
-	$(MAKE) egid-gds egid-final-check egid-flat-timing egid-clock-latency egid-scan-shift egid-pin-check
-	$(MAKE) egid-signoff
+	$(MAKE) release-1.0-check
+	$(MAKE) egid_floor-gds egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
+	  egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl egid_floor-fillers-check
+	$(MAKE) egid_floor-signoff

@@ -2,7 +2,10 @@
 
 source scripts/scan_trace.tcl
 
-read_db $::env(DB)
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # the hardened blocks' chain lengths, one chain a line

@@ -21,10 +21,20 @@ gds = "build/egid_floor/final.gds"
 start = "build/egid/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
-# The ECO's own targets. The floor unit is 86 cells as synthesized, with a
-# buffer for each of the 13 chains it joins, and repair may add some dozens
-# of hold buffers on its paths; the refill then adds fillers in the window,
-# so cells_added counts both. Every 1.0 cell keeps its place and size.
+# The ECO's own targets. Each bounds what the ECO may change beyond the
+# frozen rules above.
+#
+# The floor unit is 86 cells as synthesized, and each of the 13 chains that
+# it joins gets a buffer of its own; repair of the ECO's paths may add some
+# dozens more. Sign-off counts no fillers here. A count over 150 would mean
+# that repair reaches far beyond the ECO's own nets.
+[[goal]]
+figure = "cells_added"
+max = 150
+
+# Every 1.0 cell stays where it is, at its size, and none is removed. The
+# fillers of the window are not counted by sign-off; their list is held to
+# the ECO's record by make (egid_floor-fillers-check).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -32,6 +42,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The ECO routes the nets of its own cells and the 1.0 nets that they tap:
+# 53 register outputs, the 20 D nets of the candidate register, 13 chain
+# nets, the scan enable and clock leaves it joins, about 240 in all. More
+# than 300 would mean that the router moved unrelated wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 300
 
 [[mode]]
 name = "func"

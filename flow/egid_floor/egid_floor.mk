@@ -93,7 +93,7 @@ $(eval $(call floor_stage,scan,$(FLOOR)/clock.odb,scripts/scan_trace.tcl flow/eg
 $(eval $(call floor_stage,repair,$(FLOOR)/scan.odb,flow/scenes.tcl $(egid_SDC) constraints/egid_shift.sdc $(egid_FAST_LIB_FILES)))
 $(eval $(call floor_stage,route,$(FLOOR)/repair.odb,flow/scenes.tcl $(egid_SDC) constraints/egid_shift.sdc $(egid_FAST_LIB_FILES)))
 $(eval $(call floor_stage,eco,$(FLOOR)/route.odb,flow/scenes.tcl $(egid_SDC) constraints/egid_shift.sdc $(egid_FAST_LIB_FILES)))
-$(FLOOR)/final.digest: $(FLOOR)/eco.odb flow/egid_floor/finish.tcl $(FLOOR_COMMON) flow/scenes.tcl \
+$(FLOOR)/final.digest: $(FLOOR)/eco.odb flow/egid_floor/finish.tcl $(FLOOR_COMMON) flow/scenes.tcl flow/egid/clock.tcl \
     $(egid_SDC) constraints/egid_shift.sdc $(egid_FAST_LIB_FILES) FORCE
 	$(digest)
 
@@ -138,12 +138,12 @@ egid_floor-flat-timing: $(FLOOR)/final.odb $(BUILD)/egid_tile/final.odb $(TILE_V
 
 egid_floor-clock-latency: $(FLOOR)/final.odb $(BUILD)/egid_tile/final.odb $(TILE_VIEW_FILES)
 	$(foreach corner,$(FLAT_CORNERS),$(call flat_run,clock_latency.tcl,clock_latency,$(corner),$(CLOCK_LATENCY_LIMITS),$(FLOOR)))
-	@cat $(FLOOR)/reports/clock_leaves.rpt
+	@cat $(FLOOR)/reports/clock_leaves.rpt $(FLOOR)/reports/floor_clock.rpt
 
 # The chain lengths, and so their inversion, come from a trace of the
 # finished ECO database.
 $(FLOOR)/scan_lengths.txt: $(FLOOR)/final.odb scripts/scan_lengths.tcl scripts/scan_trace.tcl $(TILE_CHAINS)
-	env DB=$(FLOOR)/final.odb BLOCK_CHAINS=$(TILE_CHAINS) OUT=$@ \
+	env DEF=$(FLOOR)/final.def LEF_FILES="$(egid_LEF_FILES)" BLOCK_CHAINS=$(TILE_CHAINS) OUT=$@ \
 	  openroad -exit -no_init -no_splash scripts/scan_lengths.tcl 2>&1 | grep -v '^\[INFO ODB'
 	@test -s $@
 
@@ -184,3 +184,8 @@ $(FLOOR)/window.png: $(FLOOR)/final.odb scripts/window_picture.py
 
 .PHONY: egid_floor-picture
 egid_floor-picture: $(FLOOR)/window.png
+
+# the whole sign-off of the ECO top, with the hardened 1.0 tile
+.PHONY: egid_floor-signoff
+egid_floor-signoff: $(FLOOR)/final.gds
+	signoff run signoff/egid_floor.toml --out $(BUILD)/signoff/egid_floor -j 4 $(SIGNOFF_OPTIONS)

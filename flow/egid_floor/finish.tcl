@@ -2,6 +2,7 @@
 
 source flow/egid_floor/common.tcl
 source flow/scenes.tcl
+source flow/egid/clock.tcl
 
 load_scenes eco 1
 
@@ -44,3 +45,34 @@ write_spef $build/final.spef
 report_scenes final
 report_floor_paths final
 report_stage final
+
+# Report the new flops' clock arrival against the candidate register's, at
+# both corners, on the extracted layout.
+set names [instances_by_name]
+set candidate_pins [lmap bit $pair_bits {
+  get_pins "[[find_register $names $pair_register\[$bit\]] getName]/CLK"
+}]
+set channel [open $build/reports/floor_clock.rpt w]
+puts $channel "# clock arrival (ps, midway between early and late) of the new flops against the candidate register"
+puts $channel [format "%-50s %9s %9s" flop func_ss func_ff]
+set means {}
+foreach scene {func_ss func_ff} {
+  dict set means $scene [mean_arrival $scene $candidate_pins]
+}
+puts $channel [format "%-50s %9.1f %9.1f" "candidate register, mean of [llength $candidate_pins]" \
+  [dict get $means func_ss] [dict get $means func_ff]]
+set worst 0.0
+foreach inst [unit_instances] {
+  if {[$inst findITerm SI] eq "NULL"} continue
+  set pin [get_pins "[$inst getName]/CLK"]
+  set offsets {}
+  foreach scene {func_ss func_ff} {
+    set offset [expr {[clock_arrival $scene $pin] - [dict get $means $scene]}]
+    lappend offsets $offset
+    set worst [expr {max($worst, abs($offset))}]
+  }
+  puts $channel [format "%-50s %+9.1f %+9.1f" [string map {\\ {}} [$inst getName]] {*}$offsets]
+}
+puts $channel [format "largest offset %.1f ps" $worst]
+close $channel
+puts [format "finish: new flops within %.1f ps of the candidate register's clock" $worst]
