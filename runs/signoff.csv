@@ -14,6 +14,21 @@ egid,setup_slack_ns,0.110572
 egid,synth_cells,8240
 egid,timed_endpoints,18418
 egid,wire_length_um,290628
+egid_floor,bench_event_cycles,384
+egid_floor,bench_event_latency_cycles,373
+egid_floor,cell_area_um2,2565.39
+egid_floor,core_area_um2,18112.2
+egid_floor,die_area_um2,76315.4
+egid_floor,excepted_endpoints,4
+egid_floor,exceptions,4
+egid_floor,hold_slack_ns,0.010787
+egid_floor,max_delays_ns,0.48
+egid_floor,period_ns,0.96
+egid_floor,power_mw,207.564
+egid_floor,setup_slack_ns,0.110273
+egid_floor,synth_cells,8262
+egid_floor,timed_endpoints,18470
+egid_floor,wire_length_um,294461
 egid_tile,bench_tile_latency_cycles,12
 egid_tile,cell_area_um2,4106.27
 egid_tile,core_area_um2,6233.88
