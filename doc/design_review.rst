@@ -12,8 +12,7 @@ candidate score floor made as an ECO on the routed 1.0 top. Every fix is now
 part of the specification or of the interface document.
 
 The status names the run, recorded under ``runs/``, in which the covering test
-or check last passed. A row marked open names the runs that will cover it,
-none of which has been recorded yet.
+or check last passed.
 
 .. list-table::
    :header-rows: 1
@@ -194,7 +193,7 @@ none of which has been recorded yet.
      - ECO bench case ``top_floor_off``: address 99 at zero, at all ones and
        at random values with bit 12 clear, each compared word for word with
        the 1.0 rule by the case generator and by the bench
-     - open: covered by ECO bench case ``top_floor_off``
+     - passed, runs ``floor_function`` and ``signoff_record_1_1``
    * - 18
      - The sixteen top chains must differ by at most one flop. With all 13
        floor flops stitched into the nearest chain, that chain grows 12 or 13
@@ -205,8 +204,8 @@ none of which has been recorded yet.
        from the ECO netlist.
      - The top's scan shift bench through every chain of the ECO netlist
        (``make egid_floor-scan-shift``), and the hand-off scan files
-     - open: covered by ``egid_floor-scan-shift`` and the hand-off scan
-       files
+     - passed, run ``floor_eco`` (``SHIFT PASS`` through all sixteen
+       chains)
    * - 19
      - The released spine rows hold a filler in every free site. A placement
        that keeps every 1.0 cell finds no site for the new cells, and one
@@ -214,12 +213,14 @@ none of which has been recorded yet.
      - medium
      - The ECO removes the fillers in a window around the candidate
        registers, places and routes the new cells and fills the rows again.
-       The frozen rule exempts only the removed fillers, listed with their
-       reason in ``signoff/egid_floor.toml``, and the ECO's targets count
-       them.
+       Sign-off's frozen placement rule leaves fillers out, so the removed
+       fillers are listed with their reason beside the ECO's configuration
+       and held to its record by ``make egid_floor-fillers-check``, and the
+       ECO's targets bound the cells that it adds, moves and removes.
      - Sign-off check ``frozen`` of the ECO (placement, pins, pin order,
        outline) and ``drc`` on the ECO layout
-     - open: covered by the ECO sign-off checks ``frozen`` and ``drc``
+     - passed, run ``signoff_record_1_1`` (drc read eight windows over the
+       ECO window, all but a strip 4 um wide)
    * - 20
      - Tile 3's clock branch passes through the east spine near the
        candidate logic and arrives about 145 ps before the top's registers,
@@ -231,5 +232,5 @@ none of which has been recorded yet.
      - The ECO's clock latency report of the new flops against the candidate
        registers (``make egid_floor-clock-latency``), and sign-off checks
        ``clocks`` and ``slack``
-     - open: covered by ``egid_floor-clock-latency`` and the ECO sign-off
-       checks ``clocks`` and ``slack``
+     - passed, runs ``floor_eco`` (new flops within 0.9 ps of the
+       candidate register) and ``signoff_record_1_1``
