@@ -467,22 +467,66 @@ netlist    ``egid.v``, and ``egid_physical.v`` with taps, fillers and
            decaps
 SPEF       ``egid_SS.spef``, ``egid_TT.spef``, ``egid_FF.spef``, as the
            sign-off run extracted them
-SDC        ``egid_func.sdc`` and ``egid_shift.sdc``, as the block is
-           signed off
+SDC        ``egid_func_SS.sdc``, ``_TT`` and ``_FF``, and the same for
+           ``egid_shift``, plain SDC for each mode and corner (see
+           `Constraints`_)
 scan       ``egid_scan.txt``, each chain's flops in order with its
            ``scan_in`` and ``scan_out`` pins and length
 =========  ============================================================
 
-The same files exist for the tile under ``build/handoff/egid_tile/``. Note
-that the constraints count each port budget from the mean clock arrival at
-the port registers with ``at_mean_arrival``, a procedure of the sign-off
-tool's SDC helper (``/opt/signoff/sdc.tcl``), which they source. Your flow
-needs that file or a procedure of its own with the same result. The timing
-models rest on the memories' typical view wherever a path passes a memory,
-and their hold figures at some stream inputs lie up to about 13 ps above the
-block's own timing, which is safe but costs you margin (run
+The same files exist for the tile under ``build/handoff/egid_tile/``. The
+timing models rest on the memories' typical view wherever a path passes a
+memory, and their hold figures at some stream inputs lie up to about 13 ps
+above the block's own timing, which is safe but costs you margin (run
 ``handoff_views``). The kit has no layout for the three memories, so the
 block's GDS holds them as empty cells, and your GDS merge must fill them.
+
+Constraints
+~~~~~~~~~~~
+
+The delivered constraints are plain SDC. They source nothing and call no
+procedure, and they hold the clock, its uncertainty, the derates, the mode
+pins' case analysis, the drivers and loads, every port budget and the
+exceptions of the reset. Times are in ps and loads in fF.
+
+Every port budget counts from the clock's arrival at one register of the
+block, which each port delay names as its ``-reference_pin``. That register
+is the one whose clock arrival lies nearest the mean over all the block's
+registers, as the sign-off timing picked it, one corner at a time. The
+register can differ between corners, so each mode has a file for each
+corner. Read each corner's file in that corner's timing, with its Liberty
+and SPEF. The reference pin holds for the delivered layout only, so the
+files must not be edited or used with another layout.
+
+``make handoff`` writes the files with ``scripts/plain_sdc.tcl``. For each
+mode and corner it loads the routed level in OpenROAD with the sign-off
+run's parasitics of that corner and reads the project's constraints as
+sign-off reads them. These source the sign-off tool's SDC helper
+(``/opt/signoff/sdc.tcl``), whose ``at_mean_arrival`` finds the register.
+The script writes every constraint with the helper's answer in its place,
+and the ``set_propagated_clock`` that the helper implies. Each file's header
+names the layout, the parasitics with their SHA-256 digests and the
+reference pin.
+
+The kit's clock gates (``ICG`` cells) carry a condition on their falling
+arc, so OpenSTA passes no rising edge through a gate whose ``SE`` or
+``ENA`` is held at 1, as in the shift mode. The registers behind the tile's
+clock gates then go untimed. The files were written and checked with a copy
+of the kit's sequential library without that condition, which times the
+gates as sign-off does, and your timing of the shift mode needs the same.
+
+Before the files go out, each one is read by the timer from the hand-off
+folder, where no file of the project can be sourced, and compared with the
+project's constraints on the same layout, libraries and parasitics. Both
+comparisons must find no difference:
+
+* the constraints as the timer holds them (``write_sdc``), and the reference
+  pins as the file names them, in
+  ``build/handoff/logs/LEVEL/sdc_MODE_CORNER.rpt``
+* the worst setup and hold path from every input and to every output, for
+  each edge at the port, with its arrival, required time, slack and other
+  end to 0.0001 ps, and the worst setup and hold slack inside the level, in
+  ``build/handoff/logs/LEVEL/plain_MODE_CORNER.rpt``
 
 What was checked
 ----------------

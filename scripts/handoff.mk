@@ -12,6 +12,14 @@ HANDOFF_MODES := func shift
 HANDOFF_THREADS = $(THREADS)
 handoff_cell_libs = $(subst _SS_,_$(1)_,$(LIB_FILES))
 
+# Where each level's views come from: the folder of its routed layout under
+# $(BUILD), whose sign-off run is $(BUILD)/signoff/FOLDER. The top's come
+# from release 1.1's ECO, which keeps the module egid, its settings and its
+# constraints, and the tile's from release 1.0.
+HANDOFF_TOP_FROM := egid_floor
+egid_tile_FROM := egid_tile
+egid_FROM = $(HANDOFF_TOP_FROM)
+
 # Liberty read-back limits, in ps. A model figure that is optimistic against
 # the routed level hides a violation at the chip, so it may differ by a
 # quarter of the 8 ps hold uncertainty at most. A pessimistic one only costs
@@ -38,26 +46,26 @@ egid_MODEL_SPEF = $(HANDOFF)/egid/egid_$(1).spef
 
 # The chain lengths that each level's scan stitching used.
 egid_tile_CHAIN_LENGTHS = $$(awk '!/^\#/ { print $$3 }' $(TILE_CHAINS))
-egid_CHAIN_LENGTHS = $$(sed -nE 's/^scan: [0-9]+ chains of ([0-9, ]*) flops.*/\1/p' $(BUILD)/egid/scan.log | tr -d ,)
+egid_CHAIN_LENGTHS = $$(sed -nE 's/^scan: [0-9]+ chains of ([0-9, ]*) flops.*/\1/p' $(BUILD)/$(egid_FROM)/scan.log | tr -d ,)
 egid_tile_BLOCK_CHAINS :=
 egid_BLOCK_CHAINS := $(HANDOFF)/egid_tile/egid_tile_scan.txt
 
 define handoff_level
 # layout and netlist as signed off
-$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$($(1)_FROM)/final.gds
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1).v: $(BUILD)/$($(1)_FROM)/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/final.v $$@
+	cp $(BUILD)/$($(1)_FROM)/final.v $$@
 
 # The netlist with every cell and the chains come from the final database.
-$(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt &: $(BUILD)/$(1)/final.odb \
+$(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt &: $(BUILD)/$($(1)_FROM)/final.odb \
     scripts/handoff_netlist.tcl flow/common.tcl flow/$(1)/config.tcl $$($(1)_BLOCK_CHAINS)
-	@echo "== $(1) physical netlist and scan chains"
+	@echo "== $(1) physical netlist and scan chains, from $(BUILD)/$($(1)_FROM)"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
-	env LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
+	env LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$($(1)_FROM) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
 	  HANDOFF_DIR=$$(@D) BLOCK_CHAINS="$$($(1)_BLOCK_CHAINS)" \
 	  $(PNR) scripts/handoff_netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/netlist.log
 	@traced="$$$$(awk '/^chain/ { print $$$$6 }' $(HANDOFF)/$(1)/$(1)_scan.txt | xargs)"; \
@@ -67,29 +75,22 @@ $(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt &: $(BUILD)/$(1)/f
 	    rm -f $(HANDOFF)/$(1)/$(1)_scan.txt; exit 1; \
 	  fi
 
-# Parasitics come from the sign-off run, which must be whole and must have
-# judged exactly the files that go out.
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: $($(1)_SIGNOFF)/report.json \
-    scripts/check_signoff_run.py
+# Parasitics come from the sign-off run, which must be whole, must be of
+# this layout and must have judged exactly the files that go out.
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
+    $(BUILD)/signoff/$($(1)_FROM)/report.json scripts/check_signoff_run.py
 	@mkdir -p $$(@D)
-	python3 scripts/check_signoff_run.py $$<
+	python3 scripts/check_signoff_run.py $$< --layout $(BUILD)/$($(1)_FROM)
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $($(1)_SIGNOFF)/parasitics/$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$($(1)_FROM)/parasitics/$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef || exit 1; \
 	done
 
-# each mode's constraints as one file
-$(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF)/$(1)/$(1)_$(mode).sdc: constraints/$(1)_$(mode).sdc constraints/$(1)_common.sdc scripts/handoff_sdc.py
-	@mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py $$< $$@
-)
-
 # Read back the abstract against the routed layout's pins and outline.
-$(HANDOFF_LOGS)/$(1)/lef.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$(1)/final.odb scripts/check_lef.tcl \
+$(HANDOFF_LOGS)/$(1)/lef.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$($(1)_FROM)/final.odb scripts/check_lef.tcl \
     $($(1)_HANDOFF_LEFS)
 	@echo "== $(1) abstract read back"
 	@mkdir -p $$(@D)
-	env TOP=$(1) LEF_FILES="$($(1)_HANDOFF_LEFS)" ABSTRACT=$$< DEF=$(BUILD)/$(1)/final.def \
+	env TOP=$(1) LEF_FILES="$($(1)_HANDOFF_LEFS)" ABSTRACT=$$< DEF=$(BUILD)/$($(1)_FROM)/final.def \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/check_lef.tcl 2>&1 \
 	  | grep -v '^\[INFO ODB' | tee $$@.log
 	mv $$@.log $$@
@@ -118,39 +119,101 @@ $(HANDOFF_LOGS)/$(1)/liberty_$(corner).rpt: $(HANDOFF)/$(1)/$(1)_$(corner).lib $
 	mv $$@.log $$@
 )
 
-# Read each mode's delivered constraints from the hand-off folder, where no
-# file of the project can be sourced, and compare them as the timer holds
-# them with the originals.
-$(foreach mode,$(HANDOFF_MODES),
-$(HANDOFF_LOGS)/$(1)/sdc_$(mode).rpt: $(HANDOFF)/$(1)/$(1)_$(mode).sdc constraints/$(1)_$(mode).sdc \
-    constraints/$(1)_common.sdc $(HANDOFF)/$(1)/$(1).v $(call $(1)_HANDOFF_LIBS,SS) scripts/check_sdc.tcl
-	@echo "== $(1) $(mode) constraints read back"
-	@mkdir -p $$(@D)
-	for source in original delivered; do \
-	  if [ $$$$source = original ]; then sdc=constraints/$(1)_$(mode).sdc; folder=.; \
-	  else sdc=$$<; folder=$(HANDOFF)/$(1); fi; \
-	  env TOP=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v LIB_FILES="$(LIB_FILES) $(call $(1)_HANDOFF_LIBS,SS)" \
-	    SDC=$$$$sdc SDC_FOLDER=$$$$folder OUT=$$(@D)/sdc_$(mode)_$$$$source.sdc \
-	    sta -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit scripts/check_sdc.tcl \
-	    > $$(@D)/sdc_$(mode)_$$$$source.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(mode)_$$$$source.log; exit 1; }; \
-	done
-	diff <(grep -v '^#' $$(@D)/sdc_$(mode)_original.sdc | sort) <(grep -v '^#' $$(@D)/sdc_$(mode)_delivered.sdc | sort) \
-	  > $$@.log || { head -n 20 $$@.log; echo "handoff: $$< reads differently from the original"; exit 1; }
-	echo "sdc: $$< reads as constraints/$(1)_$(mode).sdc does:\
-	  $$$$(grep -vc '^#' $$(@D)/sdc_$(mode)_original.sdc) constraints alike" | tee $$@.log
-	mv $$@.log $$@
-)
-
 HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 HANDOFF_REPORTS += $(HANDOFF_LOGS)/$(1)/lef.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/$(1)/liberty_$(corner).rpt) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_LOGS)/$(1)/sdc_$(mode).rpt)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(HANDOFF_LOGS)/$(1)/sdc_$(mode)_$(corner).rpt $(HANDOFF_LOGS)/$(1)/plain_$(mode)_$(corner).rpt))
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+# The delivered constraints are plain SDC, one file for each mode and
+# corner. The project's constraints count every port budget from the
+# register nearest the mean clock arrival, which the sign-off tool's helper
+# finds in the timer. Sign-off times one corner a session, and that register
+# differs between corners, so each corner gets the register that sign-off
+# used there.
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+# The kit's clock gates pass no rising edge in the timer once case analysis
+# holds ENA or SE at 1, as the shift mode does, because the condition on
+# their falling arc then disables the default arc. The registers behind them
+# would go untimed and out of the helper's mean. The constraint sessions
+# read a copy of the sequential library without that condition, so that
+# they time the clock gates as sign-off does.
+HANDOFF_TIMER_LIBS := $(HANDOFF_LOGS)/lib
+handoff_timer_libs = $(subst $(PLATFORM_DIR)/lib/NLDM/,$(HANDOFF_TIMER_LIBS)/,$(call handoff_cell_libs,$(1)))
+
+$(HANDOFF_TIMER_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
+	@if cmp -s $< $@; then echo "handoff: $< has no conditional clock gate arc to mend"; rm -f $@; exit 1; fi
+
+handoff_session = LIB_FILES="$(call handoff_timer_libs,$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" \
+  LEF_FILES="$($(1)_HANDOFF_LEFS)" DEF=$(BUILD)/$($(1)_FROM)/final.def SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef
+handoff_session_inputs = $(call handoff_timer_libs,$(3)) $(call $(1)_HANDOFF_LIBS,$(3)) $($(1)_HANDOFF_LEFS) \
+  $(BUILD)/$($(1)_FROM)/final.def $(HANDOFF)/$(1)/$(1)_$(3).spef
+
+# handoff_constraints(level, mode, corner)
+define handoff_constraints
+# Resolve the helper's reference pin on the routed level at the corner and
+# write the mode's constraints as plain commands.
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc $(SDC_HELPER) \
+    scripts/plain_sdc.tcl $(call handoff_session_inputs,$(1),$(2),$(3))
+	@echo "== $(1) $(2) constraints at $(3), plain"
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
+	env TOP=$(1) MODE=$(2) CORNER=$(3) SDC=$$< HELPER=$(SDC_HELPER) $(call handoff_session,$(1),$(2),$(3)) \
+	  SPEF_SOURCE=$(BUILD)/signoff/$($(1)_FROM)/parasitics/$(3).spef OUT=$$@ \
+	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/plain_sdc.tcl \
+	  > $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log; exit 1; }
+	@tail -n 1 $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log
+
+# Time every port of the routed level under the project's constraints, which
+# source the helper from the project's root as sign-off does, and under the
+# plain file, read from the hand-off folder, where nothing of the project
+# can be sourced.
+$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.tsv $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.sdc &: \
+    constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc $(SDC_HELPER) scripts/sdc_timing.tcl \
+    $(call handoff_session_inputs,$(1),$(2),$(3))
+	@echo "== $(1) $(2) port timing at $(3), sourced constraints"
+	@mkdir -p $$(@D)
+	env TOP=$(1) FORM=sourced SDC=constraints/$(1)_$(2).sdc SDC_FOLDER=. $(call handoff_session,$(1),$(2),$(3)) \
+	  OUT=$$(@D)/sdc_$(2)_$(3)_sourced.tsv OUT_SDC=$$(@D)/sdc_$(2)_$(3)_sourced.sdc \
+	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/sdc_timing.tcl \
+	  > $$(@D)/sdc_$(2)_$(3)_sourced.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(2)_$(3)_sourced.log; exit 1; }
+
+$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.tsv $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.sdc &: \
+    $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_timing.tcl $(call handoff_session_inputs,$(1),$(2),$(3))
+	@echo "== $(1) $(2) port timing at $(3), plain constraints"
+	@mkdir -p $$(@D)
+	env TOP=$(1) FORM=plain SDC=$$< SDC_FOLDER=$(HANDOFF)/$(1) $(call handoff_session,$(1),$(2),$(3)) \
+	  OUT=$$(@D)/sdc_$(2)_$(3)_plain.tsv OUT_SDC=$$(@D)/sdc_$(2)_$(3)_plain.sdc \
+	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/sdc_timing.tcl \
+	  > $$(@D)/sdc_$(2)_$(3)_plain.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(2)_$(3)_plain.log; exit 1; }
+
+# Compare the constraints as the timer holds them, and the reference pins
+# as the plain file names them.
+$(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3).rpt: $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.sdc \
+    $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.sdc $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/compare_sdc.py
+	@echo "== $(1) $(2) constraints at $(3) read back"
+	python3 scripts/compare_sdc.py --sourced $$< --plain $$(word 2,$$^) --delivered $$(word 3,$$^) --out $$@.log
+	mv $$@.log $$@
+
+# Demand equal timing of every port.
+$(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).rpt: $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.tsv \
+    $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.tsv scripts/compare_sdc_timing.py
+	@echo "== $(1) $(2) port timing at $(3), plain against sourced"
+	python3 scripts/compare_sdc_timing.py --sourced $$< --plain $$(word 2,$$^) \
+	  --title "$(1) $(2) at $(3): $(1)_$(2)_$(3).sdc against constraints/$(1)_$(2).sdc" --out $$@.log
+	mv $$@.log $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
 
 # tile abstract and timing views, as the top's sign-off read them
 $(HANDOFF)/egid_tile/egid_tile.lef: $(TILE_LEF)
@@ -164,12 +227,12 @@ $(HANDOFF)/egid_tile/egid_tile_%.lib: $(TILE_VIEWS)/egid_tile_%.lib
 # The top's views are written like the tile's, one corner a run, from
 # the routed top with the tile's views and the memories' typical views.
 define top_view
-$(HANDOFF)/egid/egid_$(1).lib $(2) &: $(BUILD)/egid/final.odb $(HANDOFF)/egid/egid_$(1).spef \
+$(HANDOFF)/egid/egid_$(1).lib $(2) &: $(BUILD)/$(egid_FROM)/final.odb $(HANDOFF)/egid/egid_$(1).spef \
     scripts/handoff_views.tcl flow/common.tcl flow/egid/config.tcl $(egid_VIEWS_SDC) $(PNR_VIEWS_HOOK) \
     $(egid_HANDOFF_LEFS) $(call handoff_cell_libs,$(1)) $(call egid_HANDOFF_LIBS,$(1))
-	@echo "== egid views at $(1)"
+	@echo "== egid views at $(1), from $(BUILD)/$(egid_FROM)"
 	@mkdir -p $(HANDOFF)/egid $(HANDOFF_LOGS)/egid
-	env LEVEL=egid LEVEL_BUILD=$(BUILD)/egid PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
+	env LEVEL=egid LEVEL_BUILD=$(BUILD)/$(egid_FROM) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
 	  LEF_FILES="$(egid_HANDOFF_LEFS)" \
 	  LIB_FILES="$(call handoff_cell_libs,$(1)) $(call egid_HANDOFF_LIBS,$(1))" DONT_USE="$(DONT_USE)" \
 	  CORNER=$(1) SPEF=$(HANDOFF)/egid/egid_$(1).spef VIEWS_SDC=$(egid_VIEWS_SDC) \
