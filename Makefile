@@ -237,8 +237,10 @@ endef
 $(eval $(call level_rules,egid_tile))
 
 include flow/egid/egid.mk
-include flow/egid_floor/egid_floor.mk
 
 include scripts/checks.mk
 include scripts/pin_order.mk
 include scripts/handoff.mk
+
+# The ECO reads the variables of the checks above in its prerequisites.
+include flow/egid_floor/egid_floor.mk

@@ -11,10 +11,19 @@ stage and the jet finder. Inside, eight hardened scoring tiles
 holds the ten memories and the top's own logic. The block has one clock,
 ``clk``, and one asynchronous reset, ``rst_n``.
 
+Release 1.1 adds a score floor to each ensemble image (see `Score floor`_).
+It changes no port, pin, clock, outline or supply, and the tiles are those of
+release 1.0. The block was changed by an ECO on its routed 1.0 layout, so
+every 1.0 cell stands where it stood. Your integration changes in three
+places: the image that software writes, the scan chain lengths and the
+constraint files, which are now plain SDC for each mode and corner.
+
 The word formats and the cycle-by-cycle behaviour at the ports are in the
 specification and the interface description. Figures below that the next
 rebuild of the layouts can change name the run under ``runs/`` that produced
-them.
+them. Where a figure names a 1.0 run, the ECO's sign-off
+(``signoff_record_1_1``) read the same value on the 1.1 block, within the
+rounding shown: the drop and the clock latencies.
 
 Outline and orientation
 -----------------------
@@ -350,6 +359,31 @@ are in the specification, section Configuration.
 #. The loaded flag is set, ``clu_ready`` may rise, and every event whose
    cluster header follows the command is scored with the new ensemble.
 
+Score floor
+~~~~~~~~~~~
+
+From release 1.1 the high half of memory word 49 of each image, load
+address 99, carries a score floor. With the floor enabled, a cluster whose
+best track scores below it gives a candidate with ``match`` clear and track
+index and score 0, like a cluster with no valid, in-window pair. Write the
+word as follows:
+
+==============================  ==========================================
+to                              write at address 99 (bits 31:0)
+==============================  ==========================================
+keep the 1.0 candidates         0, all ones, or any value with bit 12 clear
+enable a floor F, -2048 to      ``0x1000 + (F mod 4096)``, for example
+2047                            ``0x1FD8`` for -40 and ``0x1000`` for 0
+==============================  ==========================================
+
+The floor acts only when bit 12 is set and bits 31:13 are clear, so an
+image written for 1.0 keeps its 1.0 results unless its word at address 99
+happens to have exactly that form. A score equal to the floor is a match. The floor is
+loaded with its ensemble by the load command and judges exactly the events
+that the ensemble scores. It keeps its value through a reset, but after a
+reset every candidate carries ``not_loaded`` until the next load, which
+writes the floor again.
+
 Writing the image that the tiles hold changes only the memory, so you can
 prepare the next ensemble in the other image while events run and load it
 between runs. After a reset the load command alone restores the ensemble.
@@ -378,21 +412,28 @@ reaches no register, and ``scan_out`` keeps 100 ps outside for a test pin
 multiplexer.
 
 Chain k runs from ``scan_in[k]`` through a segment of top registers and chain
-k mod 2 of tile k div 2 to ``scan_out[k]``. ASAP7 scan flops have only an
-inverted output, so a bit leaves a chain of odd length inverted.
+k mod 2 of tile k div 2 to ``scan_out[k]``. From release 1.1, 13 chains end
+with one more top register, a floor flop between the tile and
+``scan_out[k]``. ASAP7 scan flops have only an inverted output, so a bit
+leaves a chain of odd length inverted. Release 1.1 changed the length and
+so the inversion of 13 chains; update your test program.
 
-==================  =============  ===========  ========  ===============
-chains              top segment    tile chain   length    at ``scan_out``
-==================  =============  ===========  ========  ===============
-0, 2, 4, 6, 8       212            2,262        2,474     as shifted in
-1, 3, 5, 7, 9       211            2,263        2,474     as shifted in
-10, 12, 14          211            2,262        2,473     inverted
-11, 13, 15          210            2,263        2,473     inverted
-==================  =============  ===========  ========  ===============
+==================  =============  ===========  ===========  ========  ===============
+chains              top segment    tile chain   after tile   length    at ``scan_out``
+==================  =============  ===========  ===========  ========  ===============
+0, 2, 4, 6, 8       212            2,262        1            2,475     inverted
+1, 7                211            2,263        1            2,475     inverted
+3, 5, 9             211            2,263        0            2,474     as shifted in
+10, 12, 14          211            2,262        1            2,474     as shifted in
+11, 13, 15          210            2,263        1            2,474     as shifted in
+==================  =============  ===========  ===========  ========  ===============
 
-The lengths are those that the scan stage of run ``clock_insertion``
-stitched. A scan shift simulation of both levels' final netlists passed
-through all sixteen chains at 200 MHz. No test patterns have been generated.
+In release 1.0 every chain ended at its tile: chains 0 to 9 had 2,474 flops
+and chains 10 to 15 had 2,473, inverted. The lengths above come from a trace
+of the ECO's finished database (run ``floor_eco``), and the hand-off's scan
+file lists every chain's flops in order. A scan shift simulation of both
+levels' final netlists passed through all sixteen chains at 200 MHz. No
+test patterns have been generated.
 
 Placement scripts
 -----------------
@@ -539,43 +580,55 @@ What was checked
      - Result
      - Run
    * - Whole sign-off of the tile at the release bars, from a fresh clone
-     - ``SIGNOFF PASS``, 28 checks
-     - ``release_1_0``
-   * - Whole sign-off of the block, tiles as hardened blocks, at the release
-       bars, from a fresh clone
+     - ``SIGNOFF PASS``, 27 checks, and the lock check alone
+     - ``release_1_1``
+   * - Whole sign-off of the block (release 1.1, ``egid_floor``), tiles as
+       hardened blocks, at the release bars, from a fresh clone
      - ``SIGNOFF PASS``, 30 checks
-     - ``release_1_0``
+     - ``release_1_1``
+   * - The ECO against the routed 1.0 block: ports, pins, pin order,
+       outline and the place of every 1.0 cell
+     - unchanged; 105 cells added, 237 nets routed again
+     - ``signoff_record_1_1``
    * - Setup and hold, both modes, SS, TT and FF
-     - setup +110.6 ps (SS), hold +11.6 ps (FF)
-     - ``signoff_record``
+     - setup +110.3 ps (SS), hold +10.8 ps (FF)
+     - ``signoff_record_1_1``
    * - Flat timing over both levels
-     - setup +29.9 ps (SS), hold +11.1 ps (FF)
-     - ``signoff_record``
+     - setup +29.9 ps (SS), hold +10.7 ps (FF)
+     - ``floor_eco``
    * - Port budgets and port register skew
      - met
-     - ``signoff_record``
+     - ``signoff_record_1_1``
    * - Static drop
      - see `Drop budget`_
-     - ``signoff_record``
-   * - Scan shift through all sixteen chains
+     - ``signoff_record_1_1``
+   * - Scan shift through all sixteen chains of the ECO netlist
      - passed
-     - ``signoff_record``
+     - ``floor_eco``, ``release_1_1``
    * - Final layout checks and pin check
      - passed
-     - ``signoff_record``
-   * - DRC over three draws of windows at the top and two at the tile
-     - no violation
-     - ``drc_draws``
-   * - Views read back (abstract, timing models, constraints)
+     - ``floor_eco``, ``release_1_1``
+   * - Function of the floor: bench, coverage, mutants on the patched RTL
      - passed
-     - ``handoff_views``
+     - ``floor_function``
+   * - DRC over one draw of windows at the block after the ECO, and two
+       at the tile
+     - no violation
+     - ``signoff_record_1_1``, ``drc_draws``
+   * - Views read back (abstract, timing models, plain constraints against
+       the sourced ones)
+     - passed, 32 checks
+     - ``release_1_1``
 
 These were not checked, or only in part:
 
-- The DRC deck of the sign-off runs on a sample of windows. Three draws read
-  292 of the block's 798 windows of about 10 um, and two draws 54 of the
-  tile's 72. None of them gave a marker outside the rules that stock blocks
-  break too (run ``drc_draws``). The other windows were not read.
+- The DRC deck of the sign-off runs on a sample of windows. On the block
+  after the ECO one draw read 160 of its 798 windows of about 10 um, eight
+  of them over the ECO's window, which they cover but for a strip 4 um wide
+  (run ``signoff_record_1_1``). Three draws on the 1.0 block read 292
+  windows, and two draws 54 of the tile's 72 (run ``drc_draws``). None of
+  them gave a marker outside the rules that stock blocks break too. The
+  other windows were not read after the ECO.
 - The memories have only a typical timing view, derated by 10%, so every
   path through them and their power are estimates. Their layout is missing
   from the kit, so DRC and LVS take them as their LEF pins, and markers of
@@ -584,4 +637,9 @@ These were not checked, or only in part:
   minimum delay of 0 ps. Nothing has been timed with your clock tree or with
   the neighbours' own paths.
 - The layout has no metal fill, and the kit has no antenna rules.
-- The four-state reset check has run on the RTL only.
+- The four-state reset check has run on the RTL only, of release 1.1 on
+  the patched RTL.
+- That the score floor keeps its value through a reset cannot be seen at
+  the ports, since a reset clears the loaded mark and the next load writes
+  the floor again; it rests on the RTL and on the equivalence of the ECO
+  netlist with the patched RTL (run ``floor_function``).

@@ -75,12 +75,10 @@ release-1.0-check: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb runs/rel
 
 # Rebuild the tile, the 1.0 top and the release 1.1 ECO top to GDS, run the
 # project's own checks, then the whole sign-off of the tile and of the 1.1
-# top, in that order.
+# top. The tile's sign-off runs beside the ECO and its checks, since only
+# the top's sign-off needs it.
 .PHONY: signoff
 signoff:
-	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift
-	$(MAKE) egid_tile-signoff
-	$(MAKE) release-1.0-check
-	$(MAKE) egid_floor-gds egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
-	  egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl egid_floor-fillers-check
+	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift release-1.0-check
+	$(MAKE) -j 2 -O egid_tile-signoff egid_floor-checks
 	$(MAKE) egid_floor-signoff

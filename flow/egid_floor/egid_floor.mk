@@ -125,8 +125,10 @@ egid_floor-fillers-check: $(FLOOR)/final.odb flow/egid_floor/frozen_fillers.py
 # project checks of the ECO top
 # The same checks as the 1.0 top's, on the ECO's layout and netlist, with
 # the patched RTL for the four-state reset check.
-.PHONY: egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency egid_floor-scan-shift \
-  egid_floor-pin-check egid_floor-xcheck-rtl
+.PHONY: egid_floor-checks egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
+  egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl
+egid_floor-checks: egid_floor-gds egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
+  egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl egid_floor-fillers-check
 
 egid_floor-final-check: $(FLOOR)/final.odb
 	@echo "== egid_floor layout check, final"
