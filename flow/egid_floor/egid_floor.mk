@@ -127,7 +127,7 @@ egid_floor-fillers-check: $(FLOOR)/final.odb flow/egid_floor/frozen_fillers.py
 # the patched RTL for the four-state reset check.
 .PHONY: egid_floor-checks egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
   egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl
-egid_floor-checks: egid_floor-gds egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
+egid_floor-checks: egid_floor-gds $(FLOOR)/synth.v egid_floor-final-check egid_floor-flat-timing egid_floor-clock-latency \
   egid_floor-scan-shift egid_floor-pin-check egid_floor-xcheck-rtl egid_floor-fillers-check
 
 egid_floor-final-check: $(FLOOR)/final.odb
@@ -187,7 +187,8 @@ $(FLOOR)/window.png: $(FLOOR)/final.odb scripts/window_picture.py
 .PHONY: egid_floor-picture
 egid_floor-picture: $(FLOOR)/window.png
 
-# the whole sign-off of the ECO top, with the hardened 1.0 tile
+# the whole sign-off of the ECO top, with the hardened 1.0 tile, against
+# the patched top's synthesis
 .PHONY: egid_floor-signoff
-egid_floor-signoff: $(FLOOR)/final.gds
+egid_floor-signoff: $(FLOOR)/final.gds $(FLOOR)/synth.v
 	signoff run signoff/egid_floor.toml --out $(BUILD)/signoff/egid_floor -j 4 $(SIGNOFF_OPTIONS)
