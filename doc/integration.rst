@@ -494,7 +494,9 @@ Views
 
 ``make handoff``, run after ``make signoff``, writes the views of each level
 into its own folder under ``build/handoff/`` and reads each one back (run
-``handoff_views``). Nothing of them is committed.
+``handoff_1_1``; ``handoff_views`` for 1.0). The block's views come from the
+release 1.1 layout, and the tile's from its 1.0 layout. Nothing of them is
+committed.
 
 =========  ============================================================
 view       files and use
@@ -519,7 +521,7 @@ The same files exist for the tile under ``build/handoff/egid_tile/``. The
 timing models rest on the memories' typical view wherever a path passes a
 memory, and their hold figures at some stream inputs lie up to about 13 ps
 above the block's own timing, which is safe but costs you margin (run
-``handoff_views``). The kit has no layout for the three memories, so the
+``handoff_1_1``). The kit has no layout for the three memories, so the
 block's GDS holds them as empty cells, and your GDS merge must fill them.
 
 Constraints
