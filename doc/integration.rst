@@ -582,11 +582,11 @@ What was checked
      - Result
      - Run
    * - Whole sign-off of the tile at the release bars, from a fresh clone
-     - ``SIGNOFF PASS``, 27 checks, and the lock check alone
+     - ``SIGNOFF PASS``, 28 checks
      - ``release_1_1``
    * - Whole sign-off of the block (release 1.1, ``egid_floor``), tiles as
        hardened blocks, at the release bars, from a fresh clone
-     - ``SIGNOFF PASS``, 30 checks
+     - ``SIGNOFF PASS``, 31 checks
      - ``release_1_1``
    * - The ECO against the routed 1.0 block: ports, pins, pin order,
        outline and the place of every 1.0 cell

@@ -38,4 +38,6 @@ release_1_0           egid_tile   sign-off    +38.1   0      +33.2            0 
 release_1_0           egid        sign-off    +110.6  0      +32.3            0    2552.1
 floor_eco             egid_floor  route       +23.7   0      +23.9  0         0    2539.4
 signoff_record_1_1    egid_floor  sign-off    +110.3  0      +31.5            0    2565.4
+release_1_1           egid_tile   sign-off    +38.1   0      +33.2            0    4106.3
+release_1_1           egid_floor  sign-off    +110.3  0      +31.5            0    2565.4
 ====================  ==========  ==========  ======  =====  =====  ========  ===  ======
