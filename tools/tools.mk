@@ -35,13 +35,13 @@ define equiv_check
 rm -rf $(3)
 mkdir -p $(3)/in/lib
 cp $(foreach lib,$(LIB_FILES),$(realpath $(lib))) $(3)/in/lib/
-$(EQUIV_REFERENCE) --top $(1) $(foreach lib,$(LIB_FILES),--lib $(3)/in/lib/$(notdir $(lib))) \
+$(EQUIV_REFERENCE) --top $(call level_top,$(1)) $(foreach lib,$(LIB_FILES),--lib $(3)/in/lib/$(notdir $(lib))) \
   $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
   --remove-port scan_out -o $(3)/in/ref.v $($(1)_RTL) 2>&1 | tee $(3)/reference.log
 python3 scripts/drop_outputs.py $(2) $(3)/in/net.v scan_out \
   $(foreach pin,$($(1)_TIED_INPUTS),--tie-input '$(pin)')
 cp -r $(dir $(2))synth_stages $(3)/in/stages
-sed -e 's|@TOP@|$(1)|g' -e 's|@THREADS@|$(THREADS)|' \
+sed -e 's|@TOP@|$(call level_top,$(1))|g' -e 's|@THREADS@|$(THREADS)|' \
   -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
   $(EQUIV_JOB) > $(3)/job.yaml
 cd $$(realpath $(3)) && $(EQUIV) --config job.yaml 2>&1 | tail -3
