@@ -75,6 +75,12 @@ $(BUILD)/cells/asap7_lvt.v: $(CELL_MODELS)
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $^ > $@
 
+# A level's module and shift-mode constraints, which a level of another
+# grade names itself; by default the level is its module.
+level_top = $(or $($(1)_TOP),$(1))
+level_shift_sdc = $(or $($(1)_SHIFT_SDC),constraints/$(1)_shift.sdc)
+level_cells = $(or $($(1)_CELLS),$(BUILD)/cells/asap7_lvt.v)
+
 # Rewrite a stage's digest only when the content of its inputs or its
 # settings changes, so that a stage is redone on content and not on dates.
 define digest
@@ -104,7 +110,7 @@ $(BUILD)/$(1)/synth.digest: $$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl $(LIB_FILE
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.digest
 	@echo "== $(1) synth"
-	env TOP=$(1) LEVEL_BUILD=$$(@D) THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
+	env TOP=$(call level_top,$(1)) LEVEL_BUILD=$$(@D) THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
 	  LIB_FILES="$$(LIB_FILES)" RTL_FILES="$$($(1)_RTL)" SDC_FILE=$$(firstword $$($(1)_SDC)) \
 	  $(SYNTH) 2>&1 | tee $$(@D)/synth.log
 
@@ -133,7 +139,7 @@ $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/place.digest
 	$$(layout_stage)
 
 $(BUILD)/$(1)/cts.digest: $(BUILD)/$(1)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FLOW_SCENES) \
-    flow/$(1)/config.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc FORCE
+    flow/$(1)/config.tcl $$($(1)_SDC) $(call level_shift_sdc,$(1)) FORCE
 	$$(digest)
 
 $(BUILD)/$(1)/cts.odb: STAGE := cts
@@ -141,7 +147,7 @@ $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.digest
 	$$(layout_stage)
 
 $(BUILD)/$(1)/route.digest: $(BUILD)/$(1)/cts.odb flow/route.tcl $(FLOW_COMMON) $(FLOW_SCENES) \
-    flow/$(1)/config.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc FORCE
+    flow/$(1)/config.tcl $$($(1)_SDC) $(call level_shift_sdc,$(1)) FORCE
 	$$(digest)
 
 $(BUILD)/$(1)/route.odb: STAGE := route
@@ -149,7 +155,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.digest
 	$$(layout_stage)
 
 $(BUILD)/$(1)/eco.digest: $(BUILD)/$(1)/route.odb flow/eco.tcl $(FLOW_COMMON) $(FLOW_SCENES) \
-    flow/$(1)/config.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc FORCE
+    flow/$(1)/config.tcl $$($(1)_SDC) $(call level_shift_sdc,$(1)) FORCE
 	$$(digest)
 
 $(BUILD)/$(1)/eco.odb: STAGE := eco
@@ -157,7 +163,7 @@ $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.digest
 	$$(layout_stage)
 
 $(BUILD)/$(1)/final.digest: $(BUILD)/$(1)/eco.odb flow/finish.tcl $(FLOW_COMMON) $(FLOW_SCENES) \
-    flow/$(1)/config.tcl $$($(1)_SDC) constraints/$(1)_shift.sdc FORCE
+    flow/$(1)/config.tcl $$($(1)_SDC) $(call level_shift_sdc,$(1)) FORCE
 	$$(digest)
 
 $(BUILD)/$(1)/final.odb: STAGE := finish
@@ -168,7 +174,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.digest
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb flow/gds.py $(BUILD)/klayout.lyt
 	@echo "== $(1) gds"
 	klayout -zz -r $$(GDS_SCRIPT) -rd tech=$(BUILD)/klayout.lyt -rd lefs="$$(LEF_FILES)" \
-	  -rd layout_def=$$(@D)/final.def -rd cells="$(GDS_FILES)" $$(GDS_OPTIONS) -rd top=$(1) \
+	  -rd layout_def=$$(@D)/final.def -rd cells="$$(GDS_FILES)" $$(GDS_OPTIONS) -rd top=$(call level_top,$(1)) \
 	  -rd out=$$@ 2>&1 | tee $$(@D)/gds.log
 
 # equivalence of the synthesized and the placed netlist with the RTL
@@ -206,10 +212,10 @@ $(1)-final-check: $(BUILD)/$(1)/final.odb
 
 # shift random bits through both scan chains of the final netlist
 .PHONY: $(1)-shift
-$(1)-shift: $(BUILD)/$(1)/final.odb $(BUILD)/cells/asap7_lvt.v tb/$(1)_shift_tb.sv
+$(1)-shift: $(BUILD)/$(1)/final.odb $(call level_cells,$(1)) tb/$(call level_top,$(1))_shift_tb.sv
 	@echo "== $(1) scan shift"
-	$(SIM_NETLIST) $(BUILD)/cells/asap7_lvt.v $(BUILD)/$(1)/final.v tb/$(1)_shift_tb.sv \
-	  --top $(1)_shift_tb +flops=$$$$(grep -c '^ *SDFH' $(BUILD)/$(1)/final.v) 2>&1 | tee $(BUILD)/$(1)/shift.log
+	$(SIM_NETLIST) $(call level_cells,$(1)) $(BUILD)/$(1)/final.v tb/$(call level_top,$(1))_shift_tb.sv \
+	  --top $(call level_top,$(1))_shift_tb +flops=$$$$(grep -c '^ *SDFH' $(BUILD)/$(1)/final.v) 2>&1 | tee $(BUILD)/$(1)/shift.log
 
 # a picture of the finished layout
 $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.odb scripts/layout_picture.tcl
@@ -244,3 +250,6 @@ include scripts/handoff.mk
 
 # The ECO reads the variables of the checks above in its prerequisites.
 include flow/egid_floor/egid_floor.mk
+
+# the 1.122 GHz grade of both levels
+include flow/egid_x28/egid_x28.mk

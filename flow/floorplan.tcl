@@ -30,6 +30,11 @@ set core_area [expr {$cell_area / $core_utilization}]
 set row_pair [expr {2 * $row_height}]
 set core_width [expr {$site_width * ceil(sqrt($core_area / $core_aspect_ratio) / $site_width)}]
 set core_height [expr {$row_pair * ceil($core_area / $core_width / $row_pair)}]
+# A level whose outline is fixed, such as a grade that takes the place of a
+# released level, gives its core's size instead.
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \

@@ -69,8 +69,10 @@ proc detach_input {iterm} {
 # is as long as the others within one flop. They are cut by location: the
 # flops go by x to the four columns, in each column by y to its north and
 # south tile, and in each half by x to the tile's west and east chain, whose
-# scan_in pins lie at the west and east ends of the tile's pin edge.
-proc stitch_top_chains {pairs chains tile_lengths band_um sync_pattern} {
+# scan_in pins lie at the west and east ends of the tile's pin edge. A level
+# that must keep given chain lengths names them in targets, one a chain,
+# whose sum must be the flops that the chains hold.
+proc stitch_top_chains {pairs chains tile_lengths band_um sync_pattern {targets {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band [expr {round($band_um * $dbu)}]
@@ -82,8 +84,14 @@ proc stitch_top_chains {pairs chains tile_lengths band_um sync_pattern} {
   # size the segments
   set total [expr {[llength $flops] + $tiles * [tcl::mathop::+ {*}$tile_lengths]}]
   set sizes {}
+  if {[llength $targets] && ([llength $targets] != $chains || [tcl::mathop::+ {*}$targets] != $total)} {
+    error "scan: the target lengths [join $targets {, }] do not share $total flops among $chains chains"
+  }
   for {set chain 0} {$chain < $chains} {incr chain} {
     set length [expr {$total / $chains + ($chain < $total % $chains)}]
+    if {[llength $targets]} {
+      set length [lindex $targets $chain]
+    }
     lappend sizes [expr {$length - [lindex $tile_lengths [expr {$chain % $tile_chains}]]}]
   }
 

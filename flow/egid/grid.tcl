@@ -16,11 +16,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # and M7 break their spacing rule. A stack from M5 to M8 takes at most eight
 # rows of cuts, since under a whole M8 strap its M6 pads would be 1.15 um
 # tall, against the 0.64 um that M6 allows.
+#
+# A level of another grade may set the spine's M5 pitch, the mesh's M8 width
+# and spacing and the pitch of the M7 straps over the tiles; the defaults
+# are those of release 1.0. The M9 straps stay as they are in every grade.
+foreach {name value} {spine_m5_pitch 5.4 mesh_m8_width 1.2 mesh_m8_spacing 1.2 tile_m7_pitch 5.4} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
-add_pdn_stripe -grid top -layer M8 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $spine_m5_pitch -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width $mesh_m8_width -spacing $mesh_m8_spacing -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -33,7 +42,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Each tile's M6 supply pins are crossed by M7 straps that drop onto them
 # and rise to the M8 mesh.
 define_pdn_grid -name tiles -macro -cells egid_tile -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.544 -pitch $tile_m7_pitch -offset 1.35
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 

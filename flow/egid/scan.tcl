@@ -11,7 +11,11 @@ load_stage floorplan
 global_placement -density $place_density
 set tile_lef [lsearch -inline -glob $::env(LEF_FILES) */$tile_master.lef]
 set tile_lengths [read_tile_chains [file dirname $tile_lef]/${tile_master}_chains.txt]
-stitch_top_chains $scan_flops $scan_chains $tile_lengths $scan_band $sync_first_stage
+if {[info exists scan_chain_lengths]} {
+  stitch_top_chains $scan_flops $scan_chains $tile_lengths $scan_band $sync_first_stage $scan_chain_lengths
+} else {
+  stitch_top_chains $scan_flops $scan_chains $tile_lengths $scan_band $sync_first_stage
+}
 
 # check, report and save
 check_constraints

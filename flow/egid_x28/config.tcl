@@ -1,0 +1,41 @@
+# egid_x28 flow settings: the top of the 1.122 GHz grade
+#
+# The grade runs the 1.x top's settings with its own clock, libraries, grid
+# and scan targets; only what differs is set here.
+source flow/egid/config.tcl
+
+# design
+set sdc_file constraints/egid_x28_func.sdc
+set modes {
+  func constraints/egid_x28_func.sdc
+  shift constraints/egid_x28_shift.sdc
+}
+
+# scan
+# Synthesis picks flip-flops of any threshold voltage; each is swapped for
+# the scan twin of its own flavour.
+set scan_flops {}
+foreach vt {L R SL} {
+  foreach size {1 2 3} {
+    lappend scan_flops DFFHQNx${size}_ASAP7_75t_$vt SDFHx${size}_ASAP7_75t_$vt
+  }
+}
+
+# The sixteen chains keep the lengths of release 1.1, so that each keeps its
+# inversion at scan_out and the chip's test files do not change: 2,475
+# flops on chains 0, 1, 2, 4, 6, 7 and 8 and 2,474 on the others (the
+# integration notes, section Scan).
+set scan_chain_lengths {
+  2475 2475 2475 2474 2475 2474 2475 2475
+  2475 2474 2474 2474 2474 2474 2474 2474
+}
+
+# finishing
+# The filler step fills each gap with cells of its neighbours' implant, so
+# it needs fillers and decaps of all three flavours.
+set filler_cells {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}
