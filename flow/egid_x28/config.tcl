@@ -39,3 +39,7 @@ foreach vt {L R SL} {
     lappend filler_cells ${cell}_ASAP7_75t_$vt
   }
 }
+
+# routing
+# Detailed routing starts only from global routes without overflow.
+set route_without_overflow 1

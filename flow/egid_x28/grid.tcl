@@ -11,7 +11,7 @@
 # mesh: M8 straps 1.6 um wide with 1.1 um between them, in the same 5.4 um
 #   pitch, a quarter less resistance along the spine
 # tiles: M7 straps every 2.7 um over each tile's M6 straps
-set spine_m5_pitch 2.7
+set spine_m5_pitch 5.4
 set mesh_m8_width 1.6
 set mesh_m8_spacing 1.1
 set tile_m7_pitch 2.7
