@@ -131,3 +131,12 @@ $(X28_TOP)/final.gds: private GDS_SCRIPT = flow/egid/gds.py
 $(X28_TOP)/final.gds: private GDS_OPTIONS = -rd blocks="$(X28_TILE)/final.gds" \
   -rd empty="$(MACRO_NAMES)"
 $(X28_TOP)/final.gds: flow/egid/gds.py $(X28_TILE)/final.gds
+
+# The grade changes scripts that the 1.x levels share, so the rebuilt 1.1
+# ECO top must still equal, byte for byte, the routed DEF of the 1.1
+# release run, whose digest runs/release_1_1_def.sha256 keeps. The 1.0
+# levels are held by release-1.0-check.
+.PHONY: release-1.1-check
+release-1.1-check: $(FLOOR)/final.odb runs/release_1_1_def.sha256
+	@echo "== routed 1.1 DEF against the 1.1 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_1_def.sha256
