@@ -6,11 +6,27 @@
 # THREADS is part of every stage's digest, so changing it redoes the layout.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF)/logs
-HANDOFF_LEVELS := egid_tile egid
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_THREADS = $(THREADS)
-handoff_cell_libs = $(subst _SS_,_$(1)_,$(LIB_FILES))
+
+# Release 1.1's levels and those of the 1.122 GHz grade. Each release gets
+# its own checksum file, and a grade level's files are named by the level,
+# while the module in them stays that of 1.1.
+HANDOFF_1_1_LEVELS := egid_tile egid
+HANDOFF_X28_LEVELS := egid_tile_x28 egid_x28
+HANDOFF_LEVELS := $(HANDOFF_1_1_LEVELS) $(HANDOFF_X28_LEVELS)
+HANDOFF_TILES := egid_tile egid_tile_x28
+HANDOFF_TOPS := egid egid_x28
+HANDOFF_SUMS := SHA256SUMS SHA256SUMS_x28
+SHA256SUMS_LEVELS := $(HANDOFF_1_1_LEVELS)
+SHA256SUMS_x28_LEVELS := $(HANDOFF_X28_LEVELS)
+
+# The grade's make rules are read after this file, so a prerequisite that
+# names its libraries, views or module is expanded a second time, once
+# every make file has been read. The rule templates below write such a
+# name with four dollar signs.
+.SECONDEXPANSION:
 
 # Where each level's views come from: the folder of its routed layout under
 # $(BUILD), whose sign-off run is $(BUILD)/signoff/FOLDER. The top's come
@@ -19,6 +35,8 @@ handoff_cell_libs = $(subst _SS_,_$(1)_,$(LIB_FILES))
 HANDOFF_TOP_FROM := egid_floor
 egid_tile_FROM := egid_tile
 egid_FROM = $(HANDOFF_TOP_FROM)
+egid_tile_x28_FROM := egid_tile_x28
+egid_x28_FROM := egid_x28
 
 # Liberty read-back limits, in ps. A model figure that is optimistic against
 # the routed level hides a violation at the chip, so it may differ by a
@@ -29,26 +47,60 @@ egid_FROM = $(HANDOFF_TOP_FROM)
 LIBERTY_OPTIMISM := 2
 LIBERTY_PESSIMISM := 29
 
-# What each level's views read beside its own: the top reads the tile's
+# the cell libraries of each level at a corner
+egid_tile_HANDOFF_CELLS = $(LIB_FILES)
+egid_HANDOFF_CELLS = $(LIB_FILES)
+egid_tile_x28_HANDOFF_CELLS = $(X28_LIB_FILES)
+egid_x28_HANDOFF_CELLS = $(X28_LIB_FILES)
+handoff_cell_libs = $(subst _SS_,_$(2)_,$($(1)_HANDOFF_CELLS))
+
+# What each level's views read beside its own: the top reads its tile's
 # views as delivered and the memories' typical views.
 egid_tile_HANDOFF_LEFS := $(LEF_FILES)
 egid_HANDOFF_LEFS := $(LEF_FILES) $(HANDOFF)/egid_tile/egid_tile.lef $(MACRO_LEFS)
+egid_tile_x28_HANDOFF_LEFS = $(X28_LEF_FILES)
+egid_x28_HANDOFF_LEFS = $(X28_LEF_FILES) $(HANDOFF)/egid_tile_x28/egid_tile_x28.lef $(MACRO_LEFS)
 egid_tile_HANDOFF_LIBS :=
 egid_HANDOFF_LIBS = $(HANDOFF)/egid_tile/egid_tile_$(1).lib $(MACRO_LIBS)
+egid_tile_x28_HANDOFF_LIBS :=
+egid_x28_HANDOFF_LIBS = $(HANDOFF)/egid_tile_x28/egid_tile_x28_$(1).lib $(MACRO_LIBS)
 egid_tile_VIEWS_SDC := $(TILE_VIEWS_SDC)
 egid_VIEWS_SDC := constraints/egid_views.sdc
+egid_tile_x28_VIEWS_SDC = $(X28_TILE_VIEWS_SDC)
+egid_x28_VIEWS_SDC := constraints/egid_x28_views.sdc
+
+# The tiles' abstract and timing views are those that the tops' sign-off
+# read.
+egid_tile_VIEWS_LEF := $(TILE_LEF)
+egid_tile_VIEWS_LIB = $(TILE_VIEWS)/egid_tile_$(1).lib
+egid_tile_x28_VIEWS_LEF = $(X28_TILE_LEF)
+egid_tile_x28_VIEWS_LIB = $(X28_TILE_VIEWS)/egid_tile_$(1).lib
 
 # Each timing model is read back with the parasitics that it was written
 # from: the tile's come from the layout tool's extraction in its views
 # runs, the top's from sign-off's.
 egid_tile_MODEL_SPEF = $(TILE_VIEWS)/egid_tile_$(1).spef
 egid_MODEL_SPEF = $(HANDOFF)/egid/egid_$(1).spef
+egid_tile_x28_MODEL_SPEF = $(X28_TILE_VIEWS)/egid_tile_$(1).spef
+egid_x28_MODEL_SPEF = $(HANDOFF)/egid_x28/egid_x28_$(1).spef
 
 # The chain lengths that each level's scan stitching used.
-egid_tile_CHAIN_LENGTHS = $$(awk '!/^\#/ { print $$3 }' $(TILE_CHAINS))
-egid_CHAIN_LENGTHS = $$(sed -nE 's/^scan: [0-9]+ chains of ([0-9, ]*) flops.*/\1/p' $(BUILD)/$(egid_FROM)/scan.log | tr -d ,)
+views_chain_lengths = $$(awk '!/^\#/ { print $$3 }' $(1))
+stitched_chain_lengths = $$(sed -nE 's/^scan: [0-9]+ chains of ([0-9, ]*) flops.*/\1/p' $(1) | tr -d ,)
+egid_tile_CHAIN_LENGTHS = $(call views_chain_lengths,$(TILE_CHAINS))
+egid_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_FROM)/scan.log)
+egid_tile_x28_CHAIN_LENGTHS = $(call views_chain_lengths,$(X28_TILE_CHAINS))
+egid_x28_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_x28_FROM)/scan.log)
 egid_tile_BLOCK_CHAINS :=
 egid_BLOCK_CHAINS := $(HANDOFF)/egid_tile/egid_tile_scan.txt
+egid_tile_x28_BLOCK_CHAINS :=
+egid_x28_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28/egid_tile_x28_scan.txt
+
+# The grade takes the place of release 1.1 with no change at integration,
+# so its abstract pins and outline and its scan chains are held to those of
+# the 1.1 level that it replaces.
+egid_tile_x28_REPLACES := egid_tile
+egid_x28_REPLACES := egid
 
 define handoff_level
 # layout and netlist as signed off
@@ -87,10 +139,10 @@ $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
 
 # Read back the abstract against the routed layout's pins and outline.
 $(HANDOFF_LOGS)/$(1)/lef.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$($(1)_FROM)/final.odb scripts/check_lef.tcl \
-    $($(1)_HANDOFF_LEFS)
+    $$$$($(1)_HANDOFF_LEFS)
 	@echo "== $(1) abstract read back"
 	@mkdir -p $$(@D)
-	env TOP=$(1) LEF_FILES="$($(1)_HANDOFF_LEFS)" ABSTRACT=$$< DEF=$(BUILD)/$($(1)_FROM)/final.def \
+	env TOP=$$(call level_top,$(1)) LEF_FILES="$$($(1)_HANDOFF_LEFS)" ABSTRACT=$$< DEF=$(BUILD)/$($(1)_FROM)/final.def \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/check_lef.tcl 2>&1 \
 	  | grep -v '^\[INFO ODB' | tee $$@.log
 	mv $$@.log $$@
@@ -99,17 +151,18 @@ $(HANDOFF_LOGS)/$(1)/lef.rpt: $(HANDOFF)/$(1)/$(1).lef $(BUILD)/$($(1)_FROM)/fin
 # at that corner.
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_LOGS)/$(1)/liberty_$(corner).rpt: $(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1).v \
-    $(call $(1)_MODEL_SPEF,$(corner)) $(call handoff_cell_libs,$(corner)) $(call $(1)_HANDOFF_LIBS,$(corner)) \
-    $($(1)_VIEWS_SDC) scripts/port_timing.tcl scripts/compare_port_timing.py scripts/handoff.mk
+    $$$$(call $(1)_MODEL_SPEF,$(corner)) $$$$(call handoff_cell_libs,$(1),$(corner)) \
+    $(call $(1)_HANDOFF_LIBS,$(corner)) $$$$($(1)_VIEWS_SDC) scripts/port_timing.tcl \
+    scripts/compare_port_timing.py scripts/handoff.mk
 	@echo "== $(1) timing model at $(corner) read back"
 	@mkdir -p $$(@D)
-	env TOP=$(1) CORNER=$(corner) SOURCE=layout NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  LIB_FILES="$(call handoff_cell_libs,$(corner)) $(call $(1)_HANDOFF_LIBS,$(corner))" \
-	  SPEF=$(call $(1)_MODEL_SPEF,$(corner)) SDC=$($(1)_VIEWS_SDC) OUT=$$(@D)/ports_$(corner)_layout.tsv \
+	env TOP=$$(call level_top,$(1)) CORNER=$(corner) SOURCE=layout NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  LIB_FILES="$$(call handoff_cell_libs,$(1),$(corner)) $(call $(1)_HANDOFF_LIBS,$(corner))" \
+	  SPEF=$$(call $(1)_MODEL_SPEF,$(corner)) SDC=$$($(1)_VIEWS_SDC) OUT=$$(@D)/ports_$(corner)_layout.tsv \
 	  sta -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit scripts/port_timing.tcl \
 	  > $$(@D)/ports_$(corner)_layout.log 2>&1 || { tail -n 20 $$(@D)/ports_$(corner)_layout.log; exit 1; }
-	env TOP=$(1) CORNER=$(corner) SOURCE=model NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  LIB_FILES=$(HANDOFF)/$(1)/$(1)_$(corner).lib SDC=$($(1)_VIEWS_SDC) OUT=$$(@D)/ports_$(corner)_model.tsv \
+	env TOP=$$(call level_top,$(1)) CORNER=$(corner) SOURCE=model NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  LIB_FILES=$(HANDOFF)/$(1)/$(1)_$(corner).lib SDC=$$($(1)_VIEWS_SDC) OUT=$$(@D)/ports_$(corner)_model.tsv \
 	  sta -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit scripts/port_timing.tcl \
 	  > $$(@D)/ports_$(corner)_model.log 2>&1 || { tail -n 20 $$(@D)/ports_$(corner)_model.log; exit 1; }
 	python3 scripts/compare_port_timing.py --layout $$(@D)/ports_$(corner)_layout.tsv \
@@ -119,10 +172,11 @@ $(HANDOFF_LOGS)/$(1)/liberty_$(corner).rpt: $(HANDOFF)/$(1)/$(1)_$(corner).lib $
 	mv $$@.log $$@
 )
 
-HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
+$(1)_HANDOFF_VIEWS := $(HANDOFF)/$(1)/$(1).gds $(HANDOFF)/$(1)/$(1).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib $(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(HANDOFF)/$(1)/$(1).v $(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
+HANDOFF_VIEWS += $$($(1)_HANDOFF_VIEWS)
 HANDOFF_REPORTS += $(HANDOFF_LOGS)/$(1)/lef.rpt \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/$(1)/liberty_$(corner).rpt) \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -146,27 +200,29 @@ SDC_HELPER := /opt/signoff/sdc.tcl
 # read a copy of the sequential library without that condition, so that
 # they time the clock gates as sign-off does.
 HANDOFF_TIMER_LIBS := $(HANDOFF_LOGS)/lib
-handoff_timer_libs = $(subst $(PLATFORM_DIR)/lib/NLDM/,$(HANDOFF_TIMER_LIBS)/,$(call handoff_cell_libs,$(1)))
+handoff_timer_libs = $(subst $(PLATFORM_DIR)/lib/NLDM/,$(HANDOFF_TIMER_LIBS)/,$(call handoff_cell_libs,$(1),$(2)))
 
 $(HANDOFF_TIMER_LIBS)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
 	sed '/timing_type : combinational_fall;/{n;/when : "(ENA) + (!ENA \* SE)";/d}' $< > $@
 	@if cmp -s $< $@; then echo "handoff: $< has no conditional clock gate arc to mend"; rm -f $@; exit 1; fi
 
-handoff_session = LIB_FILES="$(call handoff_timer_libs,$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" \
+# handoff_session(level, mode, corner), the session's files in the recipe
+# handoff_session_inputs(level, mode, corner), the same as prerequisites
+handoff_session = LIB_FILES="$(call handoff_timer_libs,$(1),$(3)) $(call $(1)_HANDOFF_LIBS,$(3))" \
   LEF_FILES="$($(1)_HANDOFF_LEFS)" DEF=$(BUILD)/$($(1)_FROM)/final.def SPEF=$(HANDOFF)/$(1)/$(1)_$(3).spef
-handoff_session_inputs = $(call handoff_timer_libs,$(3)) $(call $(1)_HANDOFF_LIBS,$(3)) $($(1)_HANDOFF_LEFS) \
+handoff_session_inputs = $(call handoff_timer_libs,$(1),$(3)) $(call $(1)_HANDOFF_LIBS,$(3)) $($(1)_HANDOFF_LEFS) \
   $(BUILD)/$($(1)_FROM)/final.def $(HANDOFF)/$(1)/$(1)_$(3).spef
 
 # handoff_constraints(level, mode, corner)
 define handoff_constraints
 # Resolve the helper's reference pin on the routed level at the corner and
 # write the mode's constraints as plain commands.
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc $(SDC_HELPER) \
-    scripts/plain_sdc.tcl $(call handoff_session_inputs,$(1),$(2),$(3))
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$$$$(call level_top,$(1))_common.sdc \
+    $(SDC_HELPER) scripts/plain_sdc.tcl $$$$(call handoff_session_inputs,$(1),$(2),$(3))
 	@echo "== $(1) $(2) constraints at $(3), plain"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
-	env TOP=$(1) MODE=$(2) CORNER=$(3) SDC=$$< HELPER=$(SDC_HELPER) $(call handoff_session,$(1),$(2),$(3)) \
+	env TOP=$$(call level_top,$(1)) MODE=$(2) CORNER=$(3) SDC=$$< HELPER=$(SDC_HELPER) $$(call handoff_session,$(1),$(2),$(3)) \
 	  SPEF_SOURCE=$(BUILD)/signoff/$($(1)_FROM)/parasitics/$(3).spef OUT=$$@ \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/plain_sdc.tcl \
 	  > $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log; exit 1; }
@@ -177,20 +233,20 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$(1)_c
 # plain file, read from the hand-off folder, where nothing of the project
 # can be sourced.
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.tsv $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.sdc &: \
-    constraints/$(1)_$(2).sdc constraints/$(1)_common.sdc $(SDC_HELPER) scripts/sdc_timing.tcl \
-    $(call handoff_session_inputs,$(1),$(2),$(3))
+    constraints/$(1)_$(2).sdc constraints/$$$$(call level_top,$(1))_common.sdc $(SDC_HELPER) scripts/sdc_timing.tcl \
+    $$$$(call handoff_session_inputs,$(1),$(2),$(3))
 	@echo "== $(1) $(2) port timing at $(3), sourced constraints"
 	@mkdir -p $$(@D)
-	env TOP=$(1) FORM=sourced SDC=constraints/$(1)_$(2).sdc SDC_FOLDER=. $(call handoff_session,$(1),$(2),$(3)) \
+	env TOP=$$(call level_top,$(1)) FORM=sourced SDC=constraints/$(1)_$(2).sdc SDC_FOLDER=. $$(call handoff_session,$(1),$(2),$(3)) \
 	  OUT=$$(@D)/sdc_$(2)_$(3)_sourced.tsv OUT_SDC=$$(@D)/sdc_$(2)_$(3)_sourced.sdc \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/sdc_timing.tcl \
 	  > $$(@D)/sdc_$(2)_$(3)_sourced.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(2)_$(3)_sourced.log; exit 1; }
 
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.tsv $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.sdc &: \
-    $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_timing.tcl $(call handoff_session_inputs,$(1),$(2),$(3))
+    $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc scripts/sdc_timing.tcl $$$$(call handoff_session_inputs,$(1),$(2),$(3))
 	@echo "== $(1) $(2) port timing at $(3), plain constraints"
 	@mkdir -p $$(@D)
-	env TOP=$(1) FORM=plain SDC=$$< SDC_FOLDER=$(HANDOFF)/$(1) $(call handoff_session,$(1),$(2),$(3)) \
+	env TOP=$$(call level_top,$(1)) FORM=plain SDC=$$< SDC_FOLDER=$(HANDOFF)/$(1) $$(call handoff_session,$(1),$(2),$(3)) \
 	  OUT=$$(@D)/sdc_$(2)_$(3)_plain.tsv OUT_SDC=$$(@D)/sdc_$(2)_$(3)_plain.sdc \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/sdc_timing.tcl \
 	  > $$(@D)/sdc_$(2)_$(3)_plain.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(2)_$(3)_plain.log; exit 1; }
@@ -216,59 +272,101 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
   $(eval $(call handoff_constraints,$(level),$(mode),$(corner))))))
 
 # tile abstract and timing views, as the top's sign-off read them
-$(HANDOFF)/egid_tile/egid_tile.lef: $(TILE_LEF)
-	@mkdir -p $(@D)
-	cp $< $@
+define tile_views
+$(HANDOFF)/$(1)/$(1).lef: $$$$($(1)_VIEWS_LEF)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/$(1)_$(corner).lib: $$$$(call $(1)_VIEWS_LIB,$(corner))
+	@mkdir -p $$(@D)
+	cp $$< $$@
+)
+endef
 
-$(HANDOFF)/egid_tile/egid_tile_%.lib: $(TILE_VIEWS)/egid_tile_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach level,$(HANDOFF_TILES),$(eval $(call tile_views,$(level))))
 
 # The top's views are written like the tile's, one corner a run, from
 # the routed top with the tile's views and the memories' typical views.
+# top_view(level, corner, more targets of the run)
 define top_view
-$(HANDOFF)/egid/egid_$(1).lib $(2) &: $(BUILD)/$(egid_FROM)/final.odb $(HANDOFF)/egid/egid_$(1).spef \
-    scripts/handoff_views.tcl flow/common.tcl flow/egid/config.tcl $(egid_VIEWS_SDC) $(PNR_VIEWS_HOOK) \
-    $(egid_HANDOFF_LEFS) $(call handoff_cell_libs,$(1)) $(call egid_HANDOFF_LIBS,$(1))
-	@echo "== egid views at $(1), from $(BUILD)/$(egid_FROM)"
-	@mkdir -p $(HANDOFF)/egid $(HANDOFF_LOGS)/egid
-	env LEVEL=egid LEVEL_BUILD=$(BUILD)/$(egid_FROM) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
-	  LEF_FILES="$(egid_HANDOFF_LEFS)" \
-	  LIB_FILES="$(call handoff_cell_libs,$(1)) $(call egid_HANDOFF_LIBS,$(1))" DONT_USE="$(DONT_USE)" \
-	  CORNER=$(1) SPEF=$(HANDOFF)/egid/egid_$(1).spef VIEWS_SDC=$(egid_VIEWS_SDC) \
-	  VIEWS_HOOK=$(PNR_VIEWS_HOOK) VIEWS_DIR=$(HANDOFF)/egid \
-	  $(PNR) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_LOGS)/egid/views_$(1).log
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(3) &: $(BUILD)/$($(1)_FROM)/final.odb $(HANDOFF)/$(1)/$(1)_$(2).spef \
+    scripts/handoff_views.tcl flow/common.tcl flow/$(1)/config.tcl $$$$($(1)_VIEWS_SDC) $(PNR_VIEWS_HOOK) \
+    $$$$($(1)_HANDOFF_LEFS) $$$$(call handoff_cell_libs,$(1),$(2)) $(call $(1)_HANDOFF_LIBS,$(2))
+	@echo "== $(1) views at $(2), from $(BUILD)/$($(1)_FROM)"
+	@mkdir -p $(HANDOFF)/$(1) $(HANDOFF_LOGS)/$(1)
+	env LEVEL=$(1) LEVEL_BUILD=$(BUILD)/$($(1)_FROM) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$$(HANDOFF_THREADS) \
+	  LEF_FILES="$$($(1)_HANDOFF_LEFS)" \
+	  LIB_FILES="$$(call handoff_cell_libs,$(1),$(2)) $(call $(1)_HANDOFF_LIBS,$(2))" DONT_USE="$(DONT_USE)" \
+	  CORNER=$(2) SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef VIEWS_SDC=$$($(1)_VIEWS_SDC) \
+	  VIEWS_HOOK=$(PNR_VIEWS_HOOK) VIEWS_DIR=$(HANDOFF)/$(1) \
+	  $(PNR) scripts/handoff_views.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)/views_$(2).log
 endef
 
-$(eval $(call top_view,SS,$(HANDOFF)/egid/egid.lef))
-$(eval $(call top_view,TT))
-$(eval $(call top_view,FF))
+$(foreach level,$(HANDOFF_TOPS),\
+  $(eval $(call top_view,$(level),SS,$(HANDOFF)/$(level)/$(level).lef))\
+  $(eval $(call top_view,$(level),TT))\
+  $(eval $(call top_view,$(level),FF)))
 
 # The tile's model was written with the layout tool's extraction, while the
 # parasitics that go out with it are sign-off's. The difference is reported
 # beside the read-back, not judged.
+# tile_extraction(level, corner)
 define tile_extraction
-$(HANDOFF_LOGS)/egid_tile/extraction_$(1).rpt: $(HANDOFF_LOGS)/egid_tile/liberty_$(1).rpt \
-    $(HANDOFF)/egid_tile/egid_tile_$(1).spef scripts/port_timing.tcl scripts/compare_port_timing.py
-	@echo "== egid_tile timing model at $(1) against sign-off's parasitics"
-	env TOP=egid_tile CORNER=$(1) SOURCE=layout NETLIST=$(HANDOFF)/egid_tile/egid_tile.v \
-	  LIB_FILES="$(call handoff_cell_libs,$(1))" SPEF=$(HANDOFF)/egid_tile/egid_tile_$(1).spef \
-	  SDC=$(egid_tile_VIEWS_SDC) OUT=$$(@D)/ports_$(1)_signoff.tsv \
+$(HANDOFF_LOGS)/$(1)/extraction_$(2).rpt: $(HANDOFF_LOGS)/$(1)/liberty_$(2).rpt \
+    $(HANDOFF)/$(1)/$(1)_$(2).spef scripts/port_timing.tcl scripts/compare_port_timing.py
+	@echo "== $(1) timing model at $(2) against sign-off's parasitics"
+	env TOP=$$(call level_top,$(1)) CORNER=$(2) SOURCE=layout NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  LIB_FILES="$$(call handoff_cell_libs,$(1),$(2))" SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  SDC=$$($(1)_VIEWS_SDC) OUT=$$(@D)/ports_$(2)_signoff.tsv \
 	  sta -threads $$(HANDOFF_THREADS) -no_init -no_splash -exit scripts/port_timing.tcl \
-	  > $$(@D)/ports_$(1)_signoff.log 2>&1 || { tail -n 20 $$(@D)/ports_$(1)_signoff.log; exit 1; }
-	python3 scripts/compare_port_timing.py --layout $$(@D)/ports_$(1)_signoff.tsv \
-	  --model $$(@D)/ports_$(1)_model.tsv --liberty $(HANDOFF)/egid_tile/egid_tile_$(1).lib \
+	  > $$(@D)/ports_$(2)_signoff.log 2>&1 || { tail -n 20 $$(@D)/ports_$(2)_signoff.log; exit 1; }
+	python3 scripts/compare_port_timing.py --layout $$(@D)/ports_$(2)_signoff.tsv \
+	  --model $$(@D)/ports_$(2)_model.tsv --liberty $(HANDOFF)/$(1)/$(1)_$(2).lib \
 	  --optimism $(LIBERTY_OPTIMISM) --pessimism $(LIBERTY_PESSIMISM) --inform \
-	  --title "egid_tile timing model at $(1) against sign-off's parasitics" --out $$@
+	  --title "$(1) timing model at $(2) against sign-off's parasitics" --out $$@
+
+HANDOFF_NOTES += $(HANDOFF_LOGS)/$(1)/extraction_$(2).rpt
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call tile_extraction,$(corner))))
-HANDOFF_NOTES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/egid_tile/extraction_$(corner).rpt)
+$(foreach level,$(HANDOFF_TILES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call tile_extraction,$(level),$(corner)))))
 
-# checksums of every view
-$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
-	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS:$(HANDOFF)/%=%) > SHA256SUMS
+# A level that replaces one of release 1.1 must give the same abstract pins
+# and outline, and scan chains of the same ports, lengths and inversion, so
+# that neither the chip's layout nor its test files change.
+# handoff_replacement(level, level that it replaces)
+define handoff_replacement
+$(HANDOFF_LOGS)/$(1)/lef_pins.rpt: $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(2)/$(2).lef scripts/compare_lef_pins.py
+	@echo "== $(1) abstract pins against $(2)"
+	@mkdir -p $$(@D)
+	python3 scripts/compare_lef_pins.py --released $(HANDOFF)/$(2)/$(2).lef --abstract $$< \
+	  --macro $$(call level_top,$(1)) --title "$(1) abstract pins and outline against those of $(2)" \
+	  --out $$@.log
+	mv $$@.log $$@
+
+$(HANDOFF_LOGS)/$(1)/scan_chains.rpt: $(HANDOFF)/$(1)/$(1)_scan.txt $(HANDOFF)/$(2)/$(2)_scan.txt \
+    $($(1)_BLOCK_CHAINS) $($(2)_BLOCK_CHAINS) scripts/compare_scan_files.py
+	@echo "== $(1) scan chains against $(2)"
+	@mkdir -p $$(@D)
+	python3 scripts/compare_scan_files.py --released $(HANDOFF)/$(2)/$(2)_scan.txt --scan $$< \
+	  --blocks $($(1)_BLOCK_CHAINS) $($(2)_BLOCK_CHAINS) \
+	  --title "$(1) scan chains against those of $(2)" --out $$@.log
+	mv $$@.log $$@
+
+HANDOFF_REPORTS += $(HANDOFF_LOGS)/$(1)/lef_pins.rpt $(HANDOFF_LOGS)/$(1)/scan_chains.rpt
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(if $($(level)_REPLACES),\
+  $(eval $(call handoff_replacement,$(level),$($(level)_REPLACES)))))
+
+# checksums of every view, one file for each release
+define handoff_sums
+$(HANDOFF)/$(1): $(foreach level,$($(1)_LEVELS),$($(level)_HANDOFF_VIEWS))
+	cd $(HANDOFF) && sha256sum $$(^:$(HANDOFF)/%=%) > $(1)
+endef
+
+$(foreach sums,$(HANDOFF_SUMS),$(eval $(call handoff_sums,$(sums))))
 
 .PHONY: handoff
-handoff: $(HANDOFF)/SHA256SUMS $(HANDOFF_REPORTS) $(HANDOFF_NOTES)
+handoff: $(HANDOFF_SUMS:%=$(HANDOFF)/%) $(HANDOFF_REPORTS) $(HANDOFF_NOTES)
 	@echo "== hand-off in $(HANDOFF): $(words $(HANDOFF_VIEWS)) views, $(words $(HANDOFF_REPORTS)) read-back checks passed"

@@ -8,7 +8,7 @@ read_db $build/final.odb
 set block [ord::get_db_block]
 
 # write every cell, taps, fillers and decaps included, with its supplies
-write_verilog -include_pwr_gnd $out/${top}_physical.v
+write_verilog -include_pwr_gnd $out/${level}_physical.v
 puts "handoff: $top physical netlist written"
 
 source scripts/scan_trace.tcl
@@ -27,7 +27,7 @@ if {$::env(BLOCK_CHAINS) ne ""} {
 
 # trace each chain from its scan_in port
 set chains [llength [lsearch -all -regexp [lmap bterm [$block getBTerms] { $bterm getName }] {^scan_in\[}]]
-set channel [open $out/${top}_scan.txt w]
+set channel [open $out/${level}_scan.txt w]
 puts $channel "# $top scan chains of $build/final.odb, each from its scan_in to its scan_out port"
 puts $channel "# Every scan flop passes its bit on inverted (QN only); inverters counts the"
 puts $channel "# inverting cells between the level's own flops."

@@ -23,10 +23,10 @@ read_spef $::env(SPEF)
 puts "views: $top at $corner, clock propagated, wires from $::env(SPEF)"
 
 # write the timing model
-write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib
+write_timing_model -library_name ${top}_$corner -cell_name $top $views/${level}_$corner.lib
 
 # The abstract is the same at every corner, so the run at SS writes it.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/$top.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
   puts "views: abstract written"
 }

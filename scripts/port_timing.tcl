@@ -50,6 +50,8 @@ puts "port timing: $top $source at $corner"
 # Tell whether a path passes a memory, whose Liberty is typical only.
 proc through_memory {path_end} {
   foreach pin [[$path_end path] pins] {
+    # Skip the clock port, whose query gives every cell on its net.
+    if {[$pin is_top_level_port]} continue
     set cell [get_cells -quiet -of_objects $pin]
     if {$cell ne "" && [string match fake* [get_property $cell ref_name]]} {
       return 1
