@@ -253,3 +253,6 @@ include flow/egid_floor/egid_floor.mk
 
 # the 1.122 GHz grade of both levels
 include flow/egid_x28/egid_x28.mk
+
+# project checks of the grade
+include scripts/checks_x28.mk

@@ -7,6 +7,9 @@
 # count from the mean arrival at the registers, the tiles' included.
 set corner $::env(CORNER)
 set modes {func constraints/egid_func.sdc shift constraints/egid_shift.sdc}
+if {[info exists ::env(MODES)]} {
+  set modes $::env(MODES)
+}
 puts "flat: $corner corner, top $::env(TOP_NETLIST), tile $::env(TILE_NETLIST)"
 
 foreach lef $::env(LEF_FILES) {
