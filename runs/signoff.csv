@@ -42,3 +42,16 @@ egid_tile,setup_slack_ns,0.038107
 egid_tile,synth_cells,20636
 egid_tile,timed_endpoints,18328
 egid_tile,wire_length_um,172722
+egid_tile_x28,bench_tile_latency_cycles,12
+egid_tile_x28,cell_area_um2,4104.36
+egid_tile_x28,core_area_um2,6233.88
+egid_tile_x28,die_area_um2,6580.07
+egid_tile_x28,excepted_endpoints,0
+egid_tile_x28,exceptions,2
+egid_tile_x28,hold_slack_ns,0.011352
+egid_tile_x28,period_ns,0.891
+egid_tile_x28,power_mw,13.7518
+egid_tile_x28,setup_slack_ns,0.065067
+egid_tile_x28,synth_cells,22034
+egid_tile_x28,timed_endpoints,18328
+egid_tile_x28,wire_length_um,178144
