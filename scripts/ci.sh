@@ -6,68 +6,150 @@ cd "$(dirname "$0")/.."
 export THREADS=${THREADS:-8}
 log_dir=build/ci
 mkdir -p "$log_dir"
-passed=0
-failed=0
-failures=""
+results=$log_dir/results.txt
+rm -f "$results"
+run_start=$SECONDS
+group=prelude
 
-# run one named check and count it
+# Print a block of lines whole under a lock, so that the lines of groups
+# that run side by side never mix.
+say() {
+  flock "$log_dir/print.lock" cat
+}
+
+# run one named check, keep its log and print one line when it ends
 check() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
-  if "$@" >"$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
+  local status=passed
+  "$@" >"$log_dir/$name.log" 2>&1 || status=FAILED
+  local took=$((SECONDS - start))
+  local at=$(((SECONDS - run_start) / 60)):$(printf '%02d' $(((SECONDS - run_start) % 60)))
+  echo "$name $status $took $group" >>"$results"
+  if [ "$status" = passed ]; then
+    echo "--- $name passed in $took s ($group, at $at)" | say
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    echo "--- $name FAILED in $((SECONDS - start)) s; last lines of $log_dir/$name.log:"
-    tail -n 30 "$log_dir/$name.log"
+    { echo "--- $name FAILED in $took s ($group, at $at); last lines of $log_dir/$name.log:"
+      tail -n 30 "$log_dir/$name.log"; } | say
   fi
 }
 
-# model and cases
-check model_tests python3 -m unittest discover -s model -p 'test_*.py'
-check cases_current python3 model/gen_cases.py --check
+# Run a group's checks one after another in the background. Two groups
+# never make the same target: each layout group owns its levels' folders,
+# and what they share is built in the prelude.
+group_pids=()
+group_names=()
+start_group() {
+  local name=$1
+  shift
+  (
+    group=$name
+    start=$SECONDS
+    echo "=== $name started" | say
+    "$@"
+    echo "=== $name ended in $((SECONDS - start)) s" | say
+  ) &
+  if [ "$side_by_side" = yes ]; then
+    group_pids+=("$!")
+    group_names+=("$name")
+  else
+    wait "$!" || group_died "$name"
+  fi
+}
 
-# function checks by the sign-off command
-check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
-check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
+# A group that died before its end counts as a failed check of its own.
+group_died() {
+  echo "group_$1 FAILED 0 $1" >>"$results"
+  echo "--- group $1 ended early" | say
+}
 
-# release 1.1: the patched sources, their model and cases, and the
-# function checks by the sign-off command on the patched RTL and bench
+# prelude: the libraries, cell models and KLayout technology of every level,
+# and the patched 1.1 sources, which the ECO's checks and the grade's top read
+cat >"$log_dir/inputs.mk" <<'EOF'
+.PHONY: ci-inputs
+ci-inputs: $(foreach corner,SS TT FF,$(call x28_view_libs,$(corner))) \
+  $(BUILD)/cells/asap7_lvt.v $(BUILD)/cells/asap7_all.v $(BUILD)/klayout.lyt
+EOF
+check shared_inputs make -j "$THREADS" -f Makefile -f "$log_dir/inputs.mk" ci-inputs
 check floor_source make egid_floor-source
-check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
-check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
-check signoff_floor_function signoff run signoff/egid_floor.toml --only lock,design,bench --out build/ci/signoff_floor_function
 
-# four-state reset check of the control outputs
-check reset_xcheck make xcheck-rtl
+# Should the prelude fail, the groups run one after another, since they
+# might then make the same targets.
+side_by_side=yes
+grep -q ' FAILED ' "$results" && side_by_side=no
 
-# coverage and mutants of both benches
-check signoff_tile_mutants signoff run signoff/egid_tile.toml --only coverage,mutants -j 8 --out build/ci/signoff_tile_mutants
-check signoff_top_mutants signoff run signoff/egid.toml --only coverage,mutants -j 8 --out build/ci/signoff_top_mutants
+# Coverage and mutants of the 1.0 benches, then the model, the cases, the
+# function checks by the sign-off command and the four-state reset check.
+function_1_0() {
+  check signoff_tile_mutants signoff run signoff/egid_tile.toml --only coverage,mutants -j 8 --out build/ci/signoff_tile_mutants
+  check signoff_top_mutants signoff run signoff/egid.toml --only coverage,mutants -j 8 --out build/ci/signoff_top_mutants
+  check model_tests python3 -m unittest discover -s model -p 'test_*.py'
+  check cases_current python3 model/gen_cases.py --check
+  check signoff_tile_function signoff run signoff/egid_tile.toml --only lock,design,bench --out build/ci/signoff_tile_function
+  check signoff_top_function signoff run signoff/egid.toml --only lock,design,bench --out build/ci/signoff_top_function
+  check reset_xcheck make xcheck-rtl
+}
 
-check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
+# Release 1.1's patched model and cases, and the function checks of 1.1
+# and of the grade, which reads 1.1's patched RTL for its top. The mutants
+# come last, to run mostly after those of the 1.0 group.
+function_1_1() {
+  check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
+  check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
+  check signoff_floor_function signoff run signoff/egid_floor.toml --only lock,design,bench --out build/ci/signoff_floor_function
+  check signoff_tile_x28_function signoff run signoff/egid_tile_x28.toml --only lock,design,bench --out build/ci/signoff_tile_x28_function
+  check signoff_x28_function signoff run signoff/egid_x28.toml --only lock,design,bench --out build/ci/signoff_x28_function
+  check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
+}
 
-# tile flow through placement, with its layout check, equivalence and early sign-off
-check tile_place make egid_tile-place
-check tile_layout_check make egid_tile-check
-check tile_equivalence make egid_tile-equiv
-check tile_early make egid_tile-early
+# The 1.0 tile through placement with its layout check, equivalence and
+# early sign-off, then its routing, final check and scan shift, and the
+# top through placement on the routed tile's views with the same checks.
+layout_1_0() {
+  check tile_place make egid_tile-place
+  check tile_layout_check make egid_tile-check
+  check tile_equivalence make egid_tile-equiv
+  check tile_early make egid_tile-early
+  check tile_route make egid_tile-final
+  check tile_final_check make egid_tile-final-check
+  check tile_scan_shift make egid_tile-shift
+  check top_place make egid-place
+  check top_layout_check make egid-check
+  check top_equivalence make egid-equiv
+  check top_early make egid-early
+}
 
-# tile clock tree and routing, its final layout check and the scan shift
-check tile_route make egid_tile-final
-check tile_final_check make egid_tile-final-check
-check tile_scan_shift make egid_tile-shift
+# The grade's tile through placement with the same checks, then routed for
+# the views that the grade's top reads, and the top through placement.
+layout_x28() {
+  check tile_x28_place make egid_tile_x28-place
+  check tile_x28_layout_check make egid_tile_x28-check
+  check tile_x28_equivalence make egid_tile_x28-equiv
+  check tile_x28_early make egid_tile_x28-early
+  check tile_x28_route make egid_tile_x28-final
+  check tile_x28_views make egid_tile_x28-views
+  check top_x28_place make egid_x28-place
+  check top_x28_layout_check make egid_x28-check
+  check top_x28_equivalence make egid_x28-equiv
+  check top_x28_early make egid_x28-early
+}
 
-# top flow through placement on the placed tile's views, with the same checks
-check top_place make egid-place
-check top_layout_check make egid-check
-check top_equivalence make egid-equiv
-check top_early make egid-early
+# groups side by side
+start_group layout_1.0 layout_1_0
+start_group layout_x28 layout_x28
+start_group function_1.0 function_1_0
+start_group function_1.1 function_1_1
 
+# wait for every group
+for index in "${!group_pids[@]}"; do
+  wait "${group_pids[$index]}" || group_died "${group_names[$index]}"
+done
+
+passed=$(grep -c ' passed ' "$results")
+failed=$(grep -c ' FAILED ' "$results")
+failures=$(awk '$2 == "FAILED" { printf " %s", $1 }' "$results")
+echo "all checks ended in $((SECONDS - run_start)) s"
 echo "failed checks:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
