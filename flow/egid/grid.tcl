@@ -18,10 +18,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # tall, against the 0.64 um that M6 allows.
 #
 # A level of another grade may set the spine's M5 pitch, the mesh's M8 width
-# and spacing, the pitch of the M7 straps over the tiles and the memories'
-# M5 pitch and via stack rows; the defaults are those of release 1.0. The M9 straps stay as they are in every grade.
+# and spacing, the pitch of the M7 straps over the tiles, the rows of cuts
+# of the via stacks to M8 and the memories' M5 pitch and offset; the
+# defaults are those of release 1.0. The M9 straps stay as they are in
+# every grade.
 foreach {name value} {spine_m5_pitch 5.4 mesh_m8_width 1.2 mesh_m8_spacing 1.2 tile_m7_pitch 5.4
-    memory_m5_pitch 1.08 memory_stack_rows 8} {
+    memory_m5_pitch 1.08 memory_m5_offset 0.27 memory_stack_rows 8 spine_stack_rows 8} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -34,7 +36,7 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_m8_width -spacing $mesh_m8_spaci
 add_pdn_stripe -grid top -layer M9 -width 1.2 -spacing 1.2 -pitch 5.4 -offset 2.7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 8
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows $spine_stack_rows
 
 # The default via arrays between M8 and M9 break the spacing of their cuts,
 # so their pitch is set.
@@ -53,6 +55,6 @@ add_pdn_connect -grid tiles -layers {M7 M8}
 # at the memories.
 define_pdn_grid -name memories -macro -cells {fakeregfile_64x64 fakeregfile_128x64 fakeram7_128x64} \
   -voltage_domains CORE -halo {1.08 0.54 1.08 0.54}
-add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_m5_pitch -offset 0.27
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch $memory_m5_pitch -offset $memory_m5_offset
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows $memory_stack_rows

@@ -41,5 +41,11 @@ foreach vt {L R SL} {
 }
 
 # routing
-# Detailed routing starts only from global routes without overflow.
+# Detailed routing starts only from global routes without overflow. M6 is
+# the spine's bus layer over the memories and holds no cell pins, so its
+# global routes keep a tenth of its tracks for the detailed router's
+# detours instead of a quarter: the spine was sized for the bus to take 64%
+# of M6, which a quarter held back and the grid's via stacks leave no room
+# for.
 set route_without_overflow 1
+set route_layer_adjustments {M6 0.10}
