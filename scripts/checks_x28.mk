@@ -140,8 +140,33 @@ egid_x28-scan-shift: $(X28_TOP)/scan_lengths.txt $(X28_TILE)/final.odb $(BUILD)/
 	  2>&1 | tee $(X28_TOP)/shift.log
 	@tail -n 1 $(X28_TOP)/shift.log | grep -qx 'SHIFT PASS'
 
+# supply drop at the first placement
+# The grade's grid is judged on the placed top, before routing, since
+# sign-off's drop analysis needs routed nets. Each cell takes the power of
+# its namesake in the 1.1 top's sign-off run scaled by the clock ratio, or
+# that run's mean power per um2 by its area, and each tile the power of the
+# grade tile's sign-off run. On the routed 1.1 top the estimate read 1.97 %
+# of VDD where sign-off read 2.09 %, and 1.57 % of VSS against 1.98 %, so it
+# must stay below the 2.5 % target by that ratio: 2.0 %.
+X28_DROP_LIMIT := 2.0
+X28_DROP_SCALE := 1.0769
+X28_DROP := $(X28_TOP)/placed_drop
+signoff_watts = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000)' $(1))
+
+.PHONY: egid_x28-placed-drop
+egid_x28-placed-drop: $(X28_TOP)/place.odb scripts/placed_drop.tcl signoff/egid_bumps.toml \
+    $(X28_FLOOR_SIGNOFF)/report.json $(egid_tile_x28_SIGNOFF)/report.json
+	@echo "== egid_x28 supply drop at the first placement"
+	@mkdir -p $(X28_DROP)
+	env LEF_FILES="$(egid_x28_LEF_FILES)" LIB_FILES="$(egid_x28_LIB_FILES)" DEF=$(X28_TOP)/place.def \
+	  REFERENCE_POWER=$(X28_FLOOR_SIGNOFF)/power/instances.tsv POWER_SCALE=$(X28_DROP_SCALE) \
+	  BLOCK=egid_tile BLOCK_POWER=$(call signoff_watts,$(egid_tile_x28_SIGNOFF)/report.json) \
+	  BUMPS=signoff/egid_bumps.toml DROP_LIMIT=$(X28_DROP_LIMIT) OUT_DIR=$(X28_DROP) \
+	  $(PNR) scripts/placed_drop.tcl > $(X28_DROP)/drop.log 2>&1 || { tail -n 5 $(X28_DROP)/drop.log; exit 1; }
+	@grep '^drop:' $(X28_DROP)/drop.log
+
 # all of the grade's own checks
 # The top's chains run through the grade's tile, so the top's scan shift
 # takes the place of the level's generic one.
 .PHONY: egid_x28-checks
-egid_x28-checks: egid_tile_x28-final-check egid_tile_x28-shift egid_x28-final-check $(X28_CHECKS)
+egid_x28-checks: egid_tile_x28-final-check egid_tile_x28-shift egid_x28-final-check egid_x28-placed-drop $(X28_CHECKS)
