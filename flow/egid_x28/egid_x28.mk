@@ -140,3 +140,26 @@ $(X28_TOP)/final.gds: flow/egid/gds.py $(X28_TILE)/final.gds
 release-1.1-check: $(FLOOR)/final.odb runs/release_1_1_def.sha256
 	@echo "== routed 1.1 DEF against the 1.1 release"
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_1_def.sha256
+
+# grid trials
+# Rebuild the placed top's grid with other settings and route it globally,
+# for example: make egid_x28-grid-trial TRIAL=rows8
+# GRID_FILE=flow/egid/grid.tcl GRID_SETTINGS="mesh_m8_width 1.6"
+# ROUTE_ADJUSTMENTS="M6 0.25". Each trial writes its congestion report and
+# DEF to its own folder under trials/.
+TRIAL ?= trial
+GRID_FILE ?= flow/egid_x28/grid.tcl
+GRID_SETTINGS ?=
+ROUTE_ADJUSTMENTS ?=
+TRIAL_THREADS := 4
+
+.PHONY: egid_x28-grid-trial
+egid_x28-grid-trial: $(X28_TOP)/place.odb scripts/grid_trial.tcl $(GRID_FILE)
+	@mkdir -p $(X28_TOP)/trials/$(TRIAL)
+	env LEVEL=egid_x28 LEVEL_BUILD=$(X28_TOP) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(TRIAL_THREADS) \
+	  LEF_FILES="$(egid_x28_LEF_FILES)" LIB_FILES="$(egid_x28_LIB_FILES)" DONT_USE="$(DONT_USE)" \
+	  FAST_LIB_FILES="$(egid_x28_FAST_LIB_FILES)" TIMING_HOOK=$(PNR_TIMING_HOOK) STAGE_HOOK=$(PNR_STAGE_HOOK) \
+	  GRID_FILE=$(GRID_FILE) GRID_SETTINGS="$(GRID_SETTINGS)" ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" \
+	  OUT_DIR=$(X28_TOP)/trials/$(TRIAL) $(PNR) scripts/grid_trial.tcl > $(X28_TOP)/trials/$(TRIAL)/trial.log 2>&1 \
+	  || { tail -n 5 $(X28_TOP)/trials/$(TRIAL)/trial.log; exit 1; }
+	@grep -A10 'Final congestion report' $(X28_TOP)/trials/$(TRIAL)/trial.log | grep -E '^(M6|Total) '
