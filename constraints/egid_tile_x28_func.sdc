@@ -5,7 +5,7 @@ set scan_enable 0
 
 # Partition budget between a top register and a tile register, in ps. The
 # tile keeps the 360 ps of the 960 ps budget (the specification, section
-# Floorplan), since its inputs go straight to registers and its outputs come
+# Port budgets), since its inputs go straight to registers and its outputs come
 # from them; the top's spine share shrinks by the 69 ps of the shorter period.
 #
 #   top: clock to output 55, spine wire and repeaters 476         531
