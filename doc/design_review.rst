@@ -8,8 +8,10 @@ corners, the clock and power plans, and the block's own hazards. Only faults
 that a failing case shows are listed. Rows 1 to 11 come from that check, and
 rows 12 to 16 are cases found after the plan was fixed, handled the same way.
 Rows 17 to 20 come from the same check of the release 1.1 change, the
-candidate score floor made as an ECO on the routed 1.0 top. Every fix is now
-part of the specification or of the interface document.
+candidate score floor made as an ECO on the routed 1.0 top, and rows 21 to 25
+from that of the release 1.2 change, the 1.122 GHz grade. Every fix is now
+part of the specification or of the interface document, or, for the grade,
+of its level settings and the integration notes.
 
 The status names the run, recorded under ``runs/``, in which the covering test
 or check last passed.
@@ -234,3 +236,94 @@ or check last passed.
        ``clocks`` and ``slack``
      - passed, runs ``floor_eco`` (new flops within 0.9 ps of the
        candidate register) and ``signoff_record_1_1``
+   * - 21
+     - The integration notes tell the chip to treat ``clk`` as a sink with
+       363.6, 275.1 and 224.7 ps to the port registers at SS, TT and FF. One
+       tile tree level less (about 33 ps) and a faster hub clock the grade's
+       port registers 40 to 50 ps earlier at SS. A chip tree built for 1.1
+       then takes about 45 ps from the 380 ps stream budgets and the 480 ps
+       ``pass_in`` budget, and the output hold slack at FF falls from +47.5
+       to about 17 ps.
+     - high
+     - The grade keeps the mean arrival at its port registers within 5 ps
+       of 1.1's at each corner, and its output hold slack at FF at least
+       +47.5 ps. A tree change that would move the arrival is balanced on the
+       common trunk ahead of the hub.
+     - Sign-off check ``clocks`` at SS and FF, and ``make
+       egid_x28-clock-latency`` at SS, TT and FF against the figures of the
+       integration notes
+     - passed, runs ``signoff_record_1_2`` (port registers' mean arrival
+       366.2, 276.6 and 225.4 ps, +2.6, +1.5 and +0.7 ps from 1.1, output
+       hold slack +58.7 ps at FF) and ``release_1_2``
+   * - 22
+     - Timed at 891 ps with the 1.1 layouts, every failing path lies inside
+       a tile: tile sign-off -30.9 ps and flat timing -39.2 ps, the worst on
+       the Newton step (``seed_t2_q`` to ``estimate_t3_q``), while the top's
+       own paths keep +41.3 ps. The hub is common to every path, the top's
+       routing helps only the top's paths, and one tile tree level less
+       removes about 3 ps of on-chip variation, so none of these recovers
+       the tile.
+     - high
+     - The tile is synthesized, placed and repaired at 891 ps with the LVT,
+       SLVT and RVT libraries, and its first placement decides. Had the
+       Newton step still failed with the SLVT share at its limit, the step
+       would have been split (tile latency 13, event latency 374 cycles) as
+       an RTL patch on a copy.
+     - Run ``tile_x28_first_placement`` (failing endpoints and SLVT share),
+       and sign-off check ``slack`` of ``egid_tile_x28``
+     - passed, runs ``tile_x28_first_placement`` (no failing endpoint at
+       SS, WNS +30.1 ps, SLVT 912 of 25,071 cells, 3.6%, so the step is not
+       split: tile latency 12, event latency 373 of 410) and
+       ``tile_x28_signoff`` (setup +65.1 ps at SS, on the Newton step's
+       second stage)
+   * - 23
+     - Release 1.1's top drop of 2.29%, scaled by 28/26, is 2.47% of the
+       2.5% share. Earlier layouts of the same top moved the drop by more
+       than the 0.03% left (VSS 2.08 to 2.23% when via stacks lost cuts, VDD
+       2.25 to 2.29% with a new tree), SLVT cells leak more than LVT ones,
+       and the M9
+       straps cannot widen, because they are the top's supply pins.
+     - medium
+     - The grade's top grid has M8 straps 1.6 um wide with 1.1 um between
+       them and M7 straps over the tiles every 2.7 um, with the M9 straps
+       unchanged. The drop is computed on the placed top before routing, so
+       that the grid can still change.
+     - The drop of the placed top by the layout tool's grid analysis
+       (``make egid_x28-placed-drop``), and sign-off check ``ir`` of
+       ``egid_x28``
+     - passed, runs ``egid_x28_route`` (1.92% estimated at placement,
+       below the estimate's limit of 2.0%) and ``signoff_record_1_2``
+       (2.22% VDD, 2.23% VSS)
+   * - 24
+     - In 1.1, chains 0, 1, 2, 4, 6, 7 and 8 hold 2,475 flops and the others
+       2,474. A fresh stitch balanced only to within one flop can give the
+       longer length to other chains and flip their inversion at
+       ``scan_out``, so the chip's test files change.
+     - low
+     - The grade's top stitches every chain to its 1.1 length, so each
+       keeps its inversion. A Newton split would have added registers, and
+       the integration notes would then have given the new lengths.
+     - ``make egid_x28-scan-shift`` (chains traced from both finished tops
+       and compared, then shifted), and the hand-off's comparison of the
+       grade's scan file with 1.1's
+     - passed, runs ``egid_x28_route`` (chains traced from both finished
+       tops equal, ``SHIFT PASS`` through all sixteen) and ``handoff_1_2``
+   * - 25
+     - The make files build the shift simulation's cell models by renaming
+       the kit's models to the LVT names, and the equivalence step reads the
+       LVT Liberty alone, so a netlist with any SLVT or RVT cell has no
+       model there.
+     - low
+     - Every step of the grade that reads cell models gets all three
+       flavours: the netlist simulations read ``build/cells/asap7_all.v``,
+       the kit's models under the names of all three, and the grade's level
+       settings give every other step the LVT, SLVT and RVT libraries. The
+       1.x builds keep their own models and stay byte-identical.
+     - The grade's scan shift through every chain (``make
+       egid_tile_x28-shift``, ``make egid_x28-scan-shift``) and its
+       equivalence proofs (``make egid_tile_x28-equiv``, ``make
+       egid_x28-equiv`` and sign-off's equivalence check), on netlists that
+       hold SLVT and RVT cells
+     - passed, runs ``egid_x28_route`` (``SHIFT PASS`` through both tile
+       chains and the sixteen top chains), ``tile_x28_signoff`` and
+       ``signoff_record_1_2`` (sign-off ``equiv``)

@@ -645,3 +645,143 @@ These were not checked, or only in part:
   the ports, since a reset clears the loaded mark and the next load writes
   the floor again; it rests on the RTL and on the equivalence of the ECO
   netlist with the patched RTL (run ``floor_function``).
+
+Release 1.2
+-----------
+
+Release 1.2 adds a faster grade of the block, closed at 891 ps (1.122 GHz,
+28 times the bunch clock) at the same SS corner, with hold met at FF. It has
+the function of release 1.1, score floor included, and the same latency in
+cycles: 373 cycles from an event's last input word to its last candidate,
+332 ns at 891 ps. You can put it in the place of release 1.1 with no change
+at integration. Only the period of ``clk`` changes, and everything in the
+sections above holds for the grade unless this section says otherwise.
+
+The grade is built as two levels of its own, ``egid_x28`` and its tile
+``egid_tile_x28``, but the modules are still ``egid`` and ``egid_tile``, so
+every port, pin and name that you connect is that of 1.1.
+
+Drop-in
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Same as release 1.1
+     - Held by
+   * - Outline (376.866 x 202.5 um), and the tile's (85.212 x 77.22 um)
+     - Sign-off check ``frozen`` (outline) of each level against the routed
+       1.1 layout
+   * - Every signal pin at its layer, shape and place, in the order of
+       ``doc/pins/egid_west.txt`` and ``doc/pins/egid_east.txt``, and the
+       M9 supply straps
+     - Sign-off check ``frozen`` (ports, pins, pin order), and the hand-off's
+       comparison of each abstract's pins and outline with those of 1.1
+       (``build/handoff/logs/LEVEL/lef_pins.rpt``)
+   * - Sixteen scan chains, each with its 1.1 ports, length and inversion
+       (see `Scan`_)
+     - ``make egid_x28-scan-shift``, and the hand-off's comparison of the
+       scan files (``build/handoff/logs/LEVEL/scan_chains.rpt``)
+   * - Mean clock arrival at the port registers within 5 ps of 363.6, 275.1
+       and 224.7 ps at SS, TT and FF
+     - ``make egid_x28-clock-latency``, which times the 1.1 top and the
+       grade's with the parasitics of their sign-off runs
+   * - Output hold slack at FF at least +47.5 ps
+     - ``make egid_x28-clock-latency``
+   * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
+     - Sign-off checks of the port budgets
+
+Treat ``clk`` as a sink with the insertion delays of section `Clock`_ at
+every corner, as for 1.1. A chip tree built for 1.1 then serves the grade,
+and the grade's outputs change no earlier after the clock than those of 1.1.
+The budgets stay in picoseconds, so at 891 ps an output budget of 430 ps
+means that the output is stable at the pin 891 - 29 - 430 = 432 ps after
+the edge reaches the block's port registers.
+
+Inside the outline the grade's grid has more metal. Its M8 straps are
+1.6 um wide with 1.1 um between them, so every gap between M8 straps is
+1.1 um, and its M7 straps over the tiles stand 2.7 um apart. The M9 straps,
+which are your supply connection, are unchanged. Route your signals around
+the block as for 1.1. The grade's drop analysis assumes 3.24 mW for each
+``fakeregfile_64x64`` and 4.31 mW for each 128x64 memory, the figures of
+1.1 scaled to the clock, on top of their Liberty power.
+
+Scan
+~~~~
+
+The top stitches each of its sixteen chains to its 1.1 length: 2,475 flops
+on chains 0, 1, 2, 4, 6, 7 and 8 and 2,474 on the others. Every scan flop
+passes its bit on inverted, so each chain also keeps its inversion at
+``scan_out``, and your shift tests stay as for 1.1. The flops themselves
+belong to the grade's netlist, and the split of a chain between the top's
+registers and its tile may differ from 1.1's. Test patterns must therefore
+come from the grade's netlist and its scan file (``egid_x28_scan.txt``).
+
+Grade views
+~~~~~~~~~~~
+
+``make handoff`` writes the views of both releases. The grade's go to a
+folder for each level, named by the level, and their checksums to a file of
+their own:
+
+==================================  ==========================================
+path under ``build/handoff/``       contents
+==================================  ==========================================
+``egid_x28/egid_x28.*``             the block: ``.gds``, ``.lef``, ``.v``,
+                                    ``_physical.v``, ``_scan.txt``,
+                                    ``_SS.lib`` and ``_SS.spef`` and the same
+                                    for TT and FF, ``_func_SS.sdc`` and the
+                                    same for each mode and corner
+``egid_tile_x28/egid_tile_x28.*``   the tile, the same files
+``SHA256SUMS_x28``                  checksums of every view of the grade
+``SHA256SUMS``                      checksums of every view of release 1.1
+==================================  ==========================================
+
+The file names tell the releases apart, while the contents keep the names of
+1.1: the abstract's macro, the timing model's cell, the netlist's module and
+the top cell of the GDS are ``egid`` (``egid_tile`` in the tile's files).
+Read one release's views or the other's, never both in one session, and
+check them against their own checksum file. The plain constraints name a
+reference register of the grade's own layout, so use the grade's files with
+the grade's layout alone (see `Constraints`_).
+
+Grade figures
+~~~~~~~~~~~~~
+
+Each figure names the run under ``runs/`` that gave it.
+
+==============================================  ==========================  ==========================
+figure                                          release 1.1 (960 ps)        grade (891 ps)
+==============================================  ==========================  ==========================
+tile latency, event latency, full event         12, 373, 384 cycles         12, 373, 384 cycles
+                                                (``release_1_1``)           (``signoff_record_1_2``)
+mean clock arrival at the port registers,       363.6 / 275.1 / 224.7 ps    366.2 / 276.6 / 225.4 ps
+SS / TT / FF                                    (``signoff_record``)        (``signoff_record_1_2``)
+output hold slack, FF                           +47.5 ps                    +58.7 ps
+                                                (``signoff_record``)        (``signoff_record_1_2``)
+block setup slack, SS / hold slack, FF          +110.3 / +10.8 ps           +62.1 / +14.4 ps
+                                                (``signoff_record_1_1``)    (``signoff_record_1_2``)
+flat timing over both levels, setup SS /        +29.9 / +10.7 ps            +53.5 / +11.6 ps
+hold FF                                         (``floor_eco``)             (``egid_x28_route``)
+tile setup slack, SS / hold slack, FF           +38.1 / +11.0 ps            +65.1 / +11.4 ps
+                                                (``release_1_1``)           (``tile_x28_signoff``)
+tile clock insertion delay, SS / FF             165.0 / 100.0 ps            163.6 / 98.8 ps
+                                                (``tile_x28_first_          (``tile_x28_first_
+                                                placement``)                placement``)
+SLVT share, tile / block                        none                        3.7% / 22.9%
+                                                                            (``egid_x28_route``)
+static drop, tile / block                       0.36% / 2.29%               0.37% / 2.23%
+                                                (``signoff_record``)        (``tile_x28_signoff``,
+                                                                            ``signoff_record_1_2``)
+power on the workload, TT                       207.6 mW                    219.9 mW
+                                                (``signoff_record_1_1``)    (``signoff_record_1_2``)
+scan chains                                     2,475 flops on chains 0,    the same, each with its
+                                                1, 2, 4, 6, 7, 8 and        1.1 inversion
+                                                2,474 on the others         (``egid_x28_route``)
+                                                (``floor_eco``)
+==============================================  ==========================  ==========================
+
+The grade's latencies are those of its RTL, which is that of 1.1, since the
+tile met timing at 891 ps without splitting a stage. The grade draws about
+6% more power than 1.1, most of it from the faster clock.

@@ -809,3 +809,176 @@ The ECO came to 105 cells against the estimate of about 80: the floor unit
 synthesizes to 86 (13 flops, 20 gates on the pair fields and 53 for the
 decode and the compare), each of the 13 chains it joins has a buffer, and
 repair added 6.
+
+Grade
+-----
+
+Release 1.2 adds a faster grade of the same scorer, at 28 times the bunch
+clock: 1.122 GHz, a period of 891 ps at the same SS corner (0.63 V, 100 C),
+with hold met at FF. It carries the release 1.1 function, score floor
+included, in the same number of cycles. The grade is built as two levels of
+its own, ``egid_tile_x28`` and ``egid_x28``, whose modules are still
+``egid_tile`` and ``egid``. The clock is still ``clk``, the modes are still
+``func`` and ``shift``, and every port keeps its name, width and pin. Both
+levels keep the 1.1 outlines (85.212 x 77.22 um and 376.866 x 202.5 um),
+pins and pin order, so the grade is a drop-in replacement for release 1.1
+(egid integration, section Release 1.2). The 960 ps releases stay buildable
+and signed off beside it.
+
+The tile is synthesized from ``rtl/`` and the top from the patched copy
+that make writes from ``eco/``, each whole at 891 ps rather than as an ECO.
+The settings in ``flow/egid_tile_x28/`` and ``flow/egid_x28/`` source those
+of 1.x and change only the clock, the libraries, the tile's core (fixed at
+the 1.1 size), the top's chain lengths, its power grid and its global
+routing: the top's detailed routing starts only from global routes without
+overflow, and M6 keeps a tenth of its tracks in reserve instead of a
+quarter.
+Make holds the rebuilt 1.0 and 1.1 routed DEFs to those of their releases,
+because the grade shares their stage scripts.
+
+Every target of this specification holds at 891 ps in the same units. The
+grade's limits (``signoff/egid_tile_x28.limits.toml`` and
+``signoff/egid_x28.limits.toml``) are those of 1.x with the new period and
+the memories' assumed power scaled to the clock (see `Power grid`_).
+
+Clock and budgets at 891 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` runs at 891 ps in the functional mode and at 5.0 ns in scan shift,
+with 29 ps of setup and 8 ps of hold uncertainty in both. The port budgets
+stay in picoseconds, since the neighbours' own paths do not get shorter with
+this block's clock. Each inside share, 891 - 29 - budget, therefore shrinks
+by the 69 ps of the shorter period. The needs are those of `Port budgets`_:
+about 120 ps for a port register with its wire and buffer, and about 100 ps
+more at the ready registers, which decode the offered word.
+
+====================  ========  ============  ============  =======  =============
+top ports             budget    inside share  inside share  needs    spare at
+                                at 960 ps     at 891 ps              891 ps
+====================  ========  ============  ============  =======  =============
+stream inputs         380 ps    551 ps        482 ps        120 ps   362 ps
+ready outputs         380 ps    551 ps        482 ps        220 ps   262 ps
+candidate outputs     430 ps    501 ps        432 ps        120 ps   312 ps
+``pass_in``           480 ps    451 ps        382 ps        120 ps   262 ps
+``pass_out``          480 ps    451 ps        382 ps        120 ps   262 ps
+====================  ========  ============  ============  =======  =============
+
+The scan ports keep their budgets: 480 ps in and 100 ps out in the
+functional mode, and 2.5 ns each in shift.
+
+Across the tile boundary the tile keeps its 331 ps side of every path, since
+its inputs go straight to registers and its outputs come straight from them,
+and the top gives up the 69 ps. The tile's input and output delays are
+therefore 531 ps in both modes, with a minimum of 0 ps.
+
+=============================  =============================  ==============================
+path                           top's side (531 ps)            tile's side (331 ps)
+=============================  =============================  ==============================
+spine register to tile input   needs 150 to 200 ps, keeps     needs about 60 ps
+                               331 to 381 ps
+tile output to first argmax    needs about 270 ps, keeps      needs about 90 ps
+stage                          261 ps
+=============================  =============================  ==============================
+
+The top still keeps about twice what its longest side needs, and the tile
+more than three times.
+
+The grade tile's own clock tree has four levels and 247 buffers, against
+five levels and 331 buffers in 1.0, and its insertion delay is 163.6 ps at
+SS and 98.8 ps at FF, against 165.0 and 100.0 ps (run
+``tile_x28_first_placement``). The top's tree is built as in 1.x and reads
+each tile's insertion delay from the grade tile's timing view. The chip sees
+the clock as it saw 1.1's: the mean arrival at the port registers must stay
+within 5 ps of 363.6, 275.1 and 224.7 ps at SS, TT and FF, and the output
+hold slack at FF must be at least +47.5 ps. A change of the trees that would
+move the arrival is balanced on the common trunk ahead of the hub, which
+costs no on-chip variation.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Timed at 891 ps, the 1.1 tile misses setup at sign-off by 30.9 ps, on the
+Newton step of the 1/pT unit, while the top's own paths keep +41.3 ps
+(egid design review, row 22). The tile's recovery therefore comes from its
+own cells. The grade maps with the LVT, SLVT and RVT libraries from its first
+synthesis on, at both levels, and reads them in that order. Synthesis and
+repair choose each cell's flavour by slack and area, and the scan swap gives
+every flip-flop the scan twin of its own flavour. The clock trees, the
+buffer trees of ``scan_en`` and ``test_mode`` and the tap cells are built
+from the LVT cells that the 1.x settings name.
+
+RVT takes the place of LVT where slack allows, and in the grade tile that is
+most of the logic and 4,383 of its 4,525 flip-flops. SLVT is used only where
+timing needs it, for at most 35% of the cells at each level. This is a
+project target, not a sign-off limit, and the final layout check of each
+level holds it (``max_slvt_share``).
+
+===================  ========  ========  ======  ============
+grade tile           LVT       RVT       SLVT    SLVT share
+===================  ========  ========  ======  ============
+synthesis            1,389     20,012    633     2.9%
+first placement      3,423     20,736    912     3.6%
+finished layout      3,640     21,548    956     3.7%
+===================  ========  ========  ======  ============
+
+The synthesis row counts a tie cell (LVT) that the layout counts leave out.
+
+Power grid
+~~~~~~~~~~
+
+The tile keeps the 1.x grid, whose M6 straps are its supply pins. The top's
+grid is that of 1.x with more metal where the drop arises, set in
+``flow/egid_x28/grid.tcl``:
+
+===========================  ===============================  ===============================
+straps                       1.x                              grade
+===========================  ===============================  ===============================
+M9, the supply pins          1.2 um wide, 1.2 um apart,       unchanged
+                             5.4 um pitch
+M8 mesh                      1.2 um wide, 1.2 um apart,       1.6 um wide, 1.1 um apart,
+                             5.4 um pitch                     5.4 um pitch
+M7 over the tiles            0.544 um wide, every 5.4 um      0.544 um wide, every 2.7 um
+M5 in the spine              0.12 um wide, every 5.4 um       unchanged
+M5 over the memories         every 1.08 um from 0.27 um,      every 1.08 um from 0.81 um,
+                             stacks of 8 rows of cuts to M8   stacks of 4 rows of cuts to M8
+===========================  ===============================  ===============================
+
+The M9 straps are held by the frozen pins, so they cannot widen. The wider M8
+straps have a quarter less resistance along the spine, and the M7 straps at
+half the pitch give each tile's M6 pins twice as many connections to the
+mesh.
+
+The memories' stacks have half the cuts of 1.x. Their M6 pads line up under
+each M8 strap into walls across the memory, and M6 is the only layer on
+which the spine's buses cross a memory, because the memories block M1 to
+M4. With eight rows the walls took about a quarter of those tracks and the
+first global routes overflowed there. The first strap stands 0.81 um from
+the memory's west edge, so that no stack stands at either pin edge. For
+the same reason the top's global routes keep a tenth of the M6 tracks for
+the detailed router instead of a quarter, since M6 holds no cell pins
+(run ``egid_x28_route``).
+
+The drop limits stay at 0.5% in a tile and 2.5% in the top. The memories'
+assumed power is spent per access, so it scales with the clock: 3.24 mW for
+each ``fakeregfile_64x64`` and 4.31 mW for each 128x64 macro, 34.5 mW in all
+against 32 mW. Release 1.1's top drop of 2.29%, scaled by 28/26, would be
+about 2.47%. The top's drop is therefore computed on the placed top before
+routing (``scripts/placed_drop.tcl``), so that the grid can still change,
+and the sign-off drop analysis judges the routed top.
+
+Latency
+~~~~~~~
+
+The grade keeps the 1.1 latencies in cycles: a tile latency of 12 cycles
+(limit 15), an event latency of 373 cycles (limit 410) and a full event
+every 384 cycles. In time, the event latency falls from 358 ns to 332 ns.
+
+One change was held open. If the tile's first placement at 891 ps had left
+the Newton step failing after repair with the SLVT share at its limit, the
+step would have been split into two stages, as an RTL patch applied to a
+copy. The tile latency would then have become 13 cycles and the event
+latency 374, and the top's chains would have gained registers. The first
+placement met timing with no failing endpoint and 3.6% SLVT, and the two
+stages of the Newton step kept +35.6 and +30.1 ps (run
+``tile_x28_first_placement``). The step is not split, and the grade's RTL
+is that of 1.1.
