@@ -163,3 +163,6 @@ egid_x28-grid-trial: $(X28_TOP)/place.odb scripts/grid_trial.tcl $(GRID_FILE)
 	  OUT_DIR=$(X28_TOP)/trials/$(TRIAL) $(PNR) scripts/grid_trial.tcl > $(X28_TOP)/trials/$(TRIAL)/trial.log 2>&1 \
 	  || { tail -n 5 $(X28_TOP)/trials/$(TRIAL)/trial.log; exit 1; }
 	@grep -A10 'Final congestion report' $(X28_TOP)/trials/$(TRIAL)/trial.log | grep -E '^(M6|Total) '
+
+# The grade top's sign-off reads the grade tile's timing views at every corner.
+egid_x28-signoff: $(X28_TILE_VIEW_FILES)
