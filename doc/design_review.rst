@@ -252,9 +252,12 @@ or check last passed.
      - Sign-off check ``clocks`` at SS and FF, and ``make
        egid_x28-clock-latency`` at SS, TT and FF against the figures of the
        integration notes
-     - passed, runs ``signoff_record_1_2`` (port registers' mean arrival
-       366.2, 276.6 and 225.4 ps, +2.6, +1.5 and +0.7 ps from 1.1, output
-       hold slack +58.7 ps at FF) and ``release_1_2``
+     - passed by sign-off, run ``signoff_record_1_2`` (port registers'
+       mean arrival 366.2, 276.6 and 225.4 ps, +2.6, +1.5 and +0.7 ps from
+       1.1, output hold slack +58.7 ps at FF). ``make
+       egid_x28-clock-latency`` stops at SS on the taps (22.0 ps, over
+       20, run ``release_1_2``) before it reaches the port registers; at
+       TT it passed on the working build (+1.5 ps)
    * - 22
      - Timed at 891 ps with the 1.1 layouts, every failing path lies inside
        a tile: tile sign-off -30.9 ps and flat timing -39.2 ps, the worst on

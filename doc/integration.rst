@@ -692,6 +692,14 @@ Drop-in
    * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
      - Sign-off checks of the port budgets
 
+Two of these are not yet met by the grade top, so it is not released. Its
+abstract has 12 supply shapes at the die's edges that differ from 1.1's (M7
+shapes on the north and south edges, M8 shapes missing on the west edge),
+while every signal pin and the M9 supply pins are equal (run
+``handoff_1_2``). Its clock taps lie 22.0 ps apart at SS, over the 20 ps of
+the specification, although the port registers' arrival is within 2.6 ps
+of 1.1's (run ``release_1_2``).
+
 Treat ``clk`` as a sink with the insertion delays of section `Clock`_ at
 every corner, as for 1.1. A chip tree built for 1.1 then serves the grade,
 and the grade's outputs change no earlier after the clock than those of 1.1.
