@@ -51,8 +51,8 @@ timing model read back, SS / TT / FF   PASS at each corner
 scan chains against 1.1's top          PASS, sixteen chains of 2,474 and 2,475
                                        flops, chains 0, 1, 2, 4, 6, 7 and 8
                                        inverting, as in 1.1
-plain constraints                      still running when this record was
-                                       written
+plain constraints, func and shift at   PASS, 2,248 constraints alike in each
+SS, TT and FF
 =====================================  ========================================
 
 The abstract writes every supply wire that touches the die's edge as a
@@ -74,6 +74,10 @@ change what the chip's router sees at the block's edge, so the grade is not
 yet a drop-in at the abstract, and the comparison stays a failing check. The
 cure lies in the grid: M7 straps over the tiles and M8 straps that end at
 the die's edge where 1.1's did.
+
+The views of both grade levels, 34 files, are listed with their checksums
+in ``SHA256SUMS_x28``. Of the grade's read-back checks, only the top's pin
+comparison fails, so ``make handoff`` as a whole ends with an error.
 
 Both comparisons were seen to fail on a bad input before this run: a signal
 pin's shape moved by 0.048 um failed the pin comparison, and a chain whose
