@@ -8,6 +8,11 @@ check_modes
 extract_routed
 report_scenes route
 
+# Let the level set its clock on the routed wires, where it has such a step.
+if {[info exists eco_clock_step]} {
+  source $eco_clock_step
+}
+
 # Judge the extracted timing in every scene, and repair on the routed
 # database only where setup, the hold margin or a limit is missed.
 set needed {}

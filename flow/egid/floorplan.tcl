@@ -127,9 +127,13 @@ lassign $macro_halo halo_x halo_y
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
-# build the power grid
+# build the power grid, then let a level's grid file shape its ends at the
+# die's edge (grid_edges), where it defines that step
 source flow/$level/grid.tcl
 pdngen
+if {[llength [info procs grid_edges]]} {
+  grid_edges
+}
 
 # swap in the scan flip-flops
 swap_scan_flops $scan_flops

@@ -49,3 +49,22 @@ foreach vt {L R SL} {
 # for.
 set route_without_overflow 1
 set route_layer_adjustments {M6 0.10}
+
+# clock
+# The grade evens out its clock's branches on the global routes by the size
+# of every buffer of a branch, not of its last buffer only (see the step's
+# own notes): up to three rounds, each aiming at the branches' mean, until
+# they lie within 3 ps; a branch within 1 ps of its aim is left as it is.
+set route_clock_step flow/egid_x28/route_clock.tcl
+set clock_route_rounds 3
+set clock_route_spread 3.0
+set clock_route_tolerance 1.0
+set clock_route_chain_buffers {
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+}
+
+# On the routed wires, the padding buffer in front of the taps' hub is
+# sized to bring the top's registers' mean clock arrival at SS nearest
+# 1.1's, 363.6 ps (the integration notes, section Clock).
+set eco_clock_step flow/egid_x28/eco_clock.tcl
+set clock_eco_arrival 363.6

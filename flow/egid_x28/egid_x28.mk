@@ -124,7 +124,8 @@ $(X28_TOP)/scan.digest: flow/egid/scan.tcl flow/egid/chains.tcl $(X28_TILE_CHAIN
 $(X28_TOP)/place.digest: flow/egid/place.tcl flow/scenes.tcl $(egid_x28_SHIFT_SDC) \
   $(egid_x28_FAST_LIB_FILES)
 $(X28_TOP)/cts.digest: flow/egid/clock_tree.tcl flow/egid/clock.tcl
-$(X28_TOP)/route.digest: flow/egid/route_clock.tcl flow/egid/clock.tcl
+$(X28_TOP)/route.digest: flow/egid/route_clock.tcl flow/egid_x28/route_clock.tcl flow/egid/clock.tcl
+$(X28_TOP)/eco.digest: flow/egid_x28/eco_clock.tcl flow/egid/clock.tcl
 
 # The top's GDS takes each tile's from the grade tile's own GDS.
 $(X28_TOP)/final.gds: private GDS_SCRIPT = flow/egid/gds.py
