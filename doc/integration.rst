@@ -709,8 +709,12 @@ the edge reaches the block's port registers.
 
 Inside the outline the grade's grid has more metal. Its M8 straps are
 1.6 um wide with 1.1 um between them, so every gap between M8 straps is
-1.1 um, and its M7 straps over the tiles stand 2.7 um apart. The M9 straps,
-which are your supply connection, are unchanged. Route your signals around
+1.1 um, and its M7 straps over the tiles stand 2.7 um apart. At the die's
+edges it reaches out with 1.1's shapes only: every M8 strap meets the west
+and east edges as a stub 1.2 um wide on 1.1's centre line, and the M7
+straps that 1.1 lacks end 0.5 um inside the north and south edges, so the
+abstract's supply pins equal 1.1's. The M9 straps, which are your supply
+connection, are unchanged. Route your signals around
 the block as for 1.1. The grade's drop analysis assumes 3.24 mW for each
 ``fakeregfile_64x64`` and 4.31 mW for each 128x64 memory, the figures of
 1.1 scaled to the clock, on top of their Liberty power.

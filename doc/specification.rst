@@ -894,6 +894,16 @@ hold slack at FF must be at least +47.5 ps. A change of the trees that would
 move the arrival is balanced on the common trunk ahead of the hub, which
 costs no on-chip variation.
 
+Two steps of the grade's own finish the top's tree. On the global routes,
+after the 1.x trim of each branch's last buffer, every buffer of a branch
+that is still off the branches' mean is sized, the chain's from BUFx8 up,
+since the routed branches run longer than the tree stage's estimate, the
+more so the farther from the hub. On the routed and extracted wires, the
+padding buffer in front of the taps' hub, which every tap's registers and
+none of the tiles' share, takes the size that brings the top's registers'
+mean arrival at SS nearest 1.1's 363.6 ps; only that buffer and its two
+nets change (run ``egid_x28_clock_edges``).
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
@@ -947,6 +957,12 @@ The M9 straps are held by the frozen pins, so they cannot widen. The wider M8
 straps have a quarter less resistance along the spine, and the M7 straps at
 half the pitch give each tile's M6 pins twice as many connections to the
 mesh.
+
+At the die's edges the grade reaches out with 1.1's wires only, so that its
+abstract shows the chip the supply shapes of 1.1: the M7 straps that 1.1
+lacks end 0.5 um short of the north and south edges, and each M8 strap ends
+0.5 um short of the west and east edges, where a stub of 1.1's width on
+1.1's centre line runs on to the edge.
 
 The memories' stacks have half the cuts of 1.x. Their M6 pads line up under
 each M8 strap into walls across the memory, and M6 is the only layer on

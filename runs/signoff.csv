@@ -57,16 +57,16 @@ egid_tile_x28,timed_endpoints,18328
 egid_tile_x28,wire_length_um,178144
 egid_x28,bench_event_cycles,384
 egid_x28,bench_event_latency_cycles,373
-egid_x28,cell_area_um2,2652.92
+egid_x28,cell_area_um2,2473.47
 egid_x28,core_area_um2,18112.2
 egid_x28,die_area_um2,76315.4
 egid_x28,excepted_endpoints,4
 egid_x28,exceptions,4
-egid_x28,hold_slack_ns,0.014428
+egid_x28,hold_slack_ns,0.014381
 egid_x28,max_delays_ns,0.48
 egid_x28,period_ns,0.891
-egid_x28,power_mw,219.919
-egid_x28,setup_slack_ns,0.062123
+egid_x28,power_mw,219.92
+egid_x28,setup_slack_ns,0.058983
 egid_x28,synth_cells,8266
 egid_x28,timed_endpoints,18470
-egid_x28,wire_length_um,289555
+egid_x28,wire_length_um,285596

@@ -50,9 +50,13 @@ egid_x28_route            egid_x28       placement   +47.0   0      +1.4        
 egid_x28_route            egid_x28       clock tree  -47.9   -100   +4.2                  2228.5
 egid_x28_route            egid_x28       groute      -104.9  -1791  -21.1  0
 egid_x28_route            egid_x28       route       +22.5   0      +24.5  0         0    2627.3
-signoff_record_1_2        egid_x28       sign-off    +62.1   0      +45.2            0    2652.9
-release_1_2               egid_tile      sign-off    +38.1   0      +33.2            0    4106.3
-release_1_2               egid_tile_x28  sign-off    +65.1   0      +39.1            0    4104.4
-release_1_2               egid_floor     sign-off    +110.3  0      +31.5            0    2565.4
-release_1_2               egid_x28       sign-off    +62.1   0      +45.2            0    2652.9
+egid_x28_route            egid_x28       sign-off    +62.1   0      +45.2            0    2652.9
+release_1_2_first         egid_tile      sign-off    +38.1   0      +33.2            0    4106.3
+release_1_2_first         egid_tile_x28  sign-off    +65.1   0      +39.1            0    4104.4
+release_1_2_first         egid_floor     sign-off    +110.3  0      +31.5            0    2565.4
+release_1_2_first         egid_x28       sign-off    +62.1   0      +45.2            0    2652.9
+egid_x28_clock_edges      egid_x28       clock tree  -47.9   -100   +3.2                  2228.5
+egid_x28_clock_edges      egid_x28       groute      -114.1  -2099  -15.2  0
+egid_x28_clock_edges      egid_x28       route       +15.2   0      +6.2   0         0    2447.9
+signoff_record_1_2        egid_x28       sign-off    +59.0   0      +43.8            0    2473.5
 ========================  =============  ==========  ======  =====  =====  ========  ===  ======

@@ -1,15 +1,16 @@
-handoff_1_2
-===========
+handoff_1_2_first
+=================
 
-This run builds the grade's hand-off views, in the clone of commit f71a980
-whose layouts equal those of the release run (``release_1_2``) byte for
-byte, after that clone's four sign-off runs had passed. It ran the grade's
-targets of ``make handoff`` (``-j 3`` and ``-j 4``, two to three threads a
-session), the views and read-back checks of ``egid_tile_x28`` and
-``egid_x28`` and the two comparisons with 1.1, together with the 1.1 views
-that the comparisons read. The 1.1 views themselves are those of
-``handoff_1_1``, whose layouts the release run rebuilt unchanged, and were
-not read back again here.
+This first hand-off of the grade failed one comparison; the views of the
+release are those of ``handoff_1_2``. This run built the grade's hand-off
+views, in the clone of commit f71a980 whose layouts equal those of the first
+release run (``release_1_2_first``) byte for byte, after that clone's four
+sign-off runs had passed. It ran the grade's targets of ``make handoff``
+(``-j 3`` and ``-j 4``, two to three threads a session), the views and read-
+back checks of ``egid_tile_x28`` and ``egid_x28`` and the two comparisons
+with 1.1, together with the 1.1 views that the comparisons read. The 1.1
+views themselves are those of ``handoff_1_1``, whose layouts the release run
+rebuilt unchanged, and were not read back again here.
 
 Grade tile
 ----------

@@ -1,7 +1,8 @@
-release_1_2
-===========
+release_1_2_first
+=================
 
-This is the release run of egid 1.2. It is ``make signoff`` on a fresh clone
+This was the first release run of egid 1.2; it did not pass, and the
+release run is ``release_1_2``. It is ``make signoff`` on a fresh clone
 of the repository at commit f71a980, with an empty build folder, beside the
 lock as a user's checkout stands. Make built the tile, the 1.0 top, the 1.1
 ECO top and both levels of the 1.122 GHz grade from the RTL to the GDS,
@@ -19,7 +20,7 @@ the grade is not released.
 Verdicts
 --------
 
-The verdict lines are kept in ``release_1_2_signoff.txt``.
+The verdict lines are kept in ``release_1_2_first_signoff.txt``.
 
 ::
 
@@ -67,7 +68,7 @@ its mean arrival at the port registers is 2.6 ps after 1.1's. The 1.1 top's
 taps lie 14.0 ps apart. The grade's tree was built by the 1.x clock scripts,
 whose padding and trimming left 11 ps between branches at the tree stage;
 routing and the repairs after it widened that to 22 ps. No attempt was made
-to rebalance it in this session.
+to rebalance it before this run (see ``egid_x28_clock_edges``).
 
 Layouts
 -------
@@ -82,4 +83,4 @@ The other clone, of the same commit, started 30 minutes earlier. One of its
 sign-off jobs was ended by a command meant for a run in the working build,
 so its ``make signoff`` did not finish, and its remaining sign-offs and
 checks were run by hand in the same folder. Its hand-off views are recorded
-in ``handoff_1_2``.
+in ``handoff_1_2_first``.
