@@ -253,11 +253,13 @@ or check last passed.
        egid_x28-clock-latency`` at SS, TT and FF against the figures of the
        integration notes
      - passed by sign-off, run ``signoff_record_1_2`` (port registers'
-       mean arrival 366.2, 276.6 and 225.4 ps, +2.6, +1.5 and +0.7 ps from
-       1.1, output hold slack +58.7 ps at FF). ``make
-       egid_x28-clock-latency`` stops at SS on the taps (22.0 ps, over
-       20, run ``release_1_2``) before it reaches the port registers; at
-       TT it passed on the working build (+1.5 ps)
+       mean arrival 364.6, 275.0 and 223.9 ps, +1.0, -0.1 and -0.8 ps from
+       1.1, output hold slack +52.3 ps at FF), and by ``make
+       egid_x28-clock-latency`` in the release run (``release_1_2``). The
+       first layout's taps lay 22.0 ps apart and stopped that check
+       (``release_1_2_first``); the second layout's rebalanced branches and
+       its routed-wire sizing of the taps' common padding buffer close it
+       (``egid_x28_clock_edges``)
    * - 22
      - Timed at 891 ps with the 1.1 layouts, every failing path lies inside
        a tile: tile sign-off -30.9 ps and flat timing -39.2 ps, the worst on
@@ -295,8 +297,9 @@ or check last passed.
        (``make egid_x28-placed-drop``), and sign-off check ``ir`` of
        ``egid_x28``
      - passed, runs ``egid_x28_route`` (1.92% estimated at placement,
-       below the estimate's limit of 2.0%) and ``signoff_record_1_2``
-       (2.22% VDD, 2.23% VSS)
+       below the estimate's limit of 2.0%; 1.94% on the second layout's
+       grid, ``release_1_2``) and ``signoff_record_1_2`` (2.21% VDD, 2.23%
+       VSS)
    * - 24
      - In 1.1, chains 0, 1, 2, 4, 6, 7 and 8 hold 2,475 flops and the others
        2,474. A fresh stitch balanced only to within one flop can give the
@@ -310,7 +313,8 @@ or check last passed.
        and compared, then shifted), and the hand-off's comparison of the
        grade's scan file with 1.1's
      - passed, runs ``egid_x28_route`` (chains traced from both finished
-       tops equal, ``SHIFT PASS`` through all sixteen) and ``handoff_1_2``
+       tops equal, ``SHIFT PASS`` through all sixteen), ``release_1_2`` and
+       ``handoff_1_2``
    * - 25
      - The make files build the shift simulation's cell models by renaming
        the kit's models to the LVT names, and the equivalence step reads the

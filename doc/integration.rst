@@ -692,13 +692,12 @@ Drop-in
    * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
      - Sign-off checks of the port budgets
 
-Two of these are not yet met by the grade top, so it is not released. Its
-abstract has 12 supply shapes at the die's edges that differ from 1.1's (M7
-shapes on the north and south edges, M8 shapes missing on the west edge),
-while every signal pin and the M9 supply pins are equal (run
-``handoff_1_2``). Its clock taps lie 22.0 ps apart at SS, over the 20 ps of
-the specification, although the port registers' arrival is within 2.6 ps
-of 1.1's (run ``release_1_2``).
+The grade meets each of these. Its abstracts' pins equal 1.1's at both
+levels, and its chains keep 1.1's lengths and inversion (run
+``handoff_1_2``). Sign-off reads the mean arrival at the grade top's port
+registers at 364.6, 275.0 and 223.9 ps at SS, TT and FF, +1.0, -0.1 and
+-0.8 ps from 1.1, and its output hold slack at FF at +52.3 ps (run
+``signoff_record_1_2``).
 
 Treat ``clk`` as a sink with the insertion delays of section `Clock`_ at
 every corner, as for 1.1. A chip tree built for 1.1 then serves the grade,
@@ -768,21 +767,21 @@ figure                                          release 1.1 (960 ps)        grad
 ==============================================  ==========================  ==========================
 tile latency, event latency, full event         12, 373, 384 cycles         12, 373, 384 cycles
                                                 (``release_1_1``)           (``signoff_record_1_2``)
-mean clock arrival at the port registers,       363.6 / 275.1 / 224.7 ps    366.2 / 276.6 / 225.4 ps
+mean clock arrival at the port registers,       363.6 / 275.1 / 224.7 ps    364.6 / 275.0 / 223.9 ps
 SS / TT / FF                                    (``signoff_record``)        (``signoff_record_1_2``)
-output hold slack, FF                           +47.5 ps                    +58.7 ps
+output hold slack, FF                           +47.5 ps                    +52.3 ps
                                                 (``signoff_record``)        (``signoff_record_1_2``)
-block setup slack, SS / hold slack, FF          +110.3 / +10.8 ps           +62.1 / +14.4 ps
+block setup slack, SS / hold slack, FF          +110.3 / +10.8 ps           +59.0 / +14.4 ps
                                                 (``signoff_record_1_1``)    (``signoff_record_1_2``)
-flat timing over both levels, setup SS /        +29.9 / +10.7 ps            +53.5 / +11.6 ps
-hold FF                                         (``floor_eco``)             (``egid_x28_route``)
+flat timing over both levels, setup SS /        +29.9 / +10.7 ps            +52.1 / +11.6 ps
+hold FF                                         (``floor_eco``)             (``egid_x28_clock_edges``)
 tile setup slack, SS / hold slack, FF           +38.1 / +11.0 ps            +65.1 / +11.4 ps
                                                 (``release_1_1``)           (``tile_x28_signoff``)
 tile clock insertion delay, SS / FF             165.0 / 100.0 ps            163.6 / 98.8 ps
                                                 (``tile_x28_first_          (``tile_x28_first_
                                                 placement``)                placement``)
-SLVT share, tile / block                        none                        3.7% / 22.9%
-                                                                            (``egid_x28_route``)
+SLVT share, tile / block                        none                        3.7% / 14.6%
+                                                                            (``release_1_2``)
 static drop, tile / block                       0.36% / 2.29%               0.37% / 2.23%
                                                 (``signoff_record``)        (``tile_x28_signoff``,
                                                                             ``signoff_record_1_2``)
@@ -790,7 +789,7 @@ power on the workload, TT                       207.6 mW                    219.
                                                 (``signoff_record_1_1``)    (``signoff_record_1_2``)
 scan chains                                     2,475 flops on chains 0,    the same, each with its
                                                 1, 2, 4, 6, 7, 8 and        1.1 inversion
-                                                2,474 on the others         (``egid_x28_route``)
+                                                2,474 on the others         (``release_1_2``)
                                                 (``floor_eco``)
 ==============================================  ==========================  ==========================
 
