@@ -256,3 +256,7 @@ include flow/egid_x28/egid_x28.mk
 
 # project checks of the grade
 include scripts/checks_x28.mk
+
+# release 1.3: spare groups in both grade levels
+include flow/egid_tile_x28_spares/spares.mk
+include scripts/checks_spares.mk

@@ -171,7 +171,11 @@ set scan_masters [dict values $scan_flops]
 set plain_masters [dict keys $scan_flops]
 set flops {}
 set plain {}
+# Spare flops (spare_*) stay off the chains, since each chain's length and
+# inversion are fixed for integration, so the chain and scan enable checks
+# leave them out.
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {$master in $scan_masters} {
     dict set flops [$inst getName] 0
