@@ -73,18 +73,22 @@ release-1.0-check: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb runs/rel
 	@echo "== routed 1.0 DEFs against the 1.0 release"
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_0_def.sha256
 
-# Rebuild the tile, the 1.0 top, the release 1.1 ECO top and both levels of
-# the 1.122 GHz grade to GDS, hold the 1.0 and 1.1 routed DEFs to their
-# releases, run the project's own checks, and sign off the tile, the 1.1
-# top and both grade levels. Independent steps run side by side, each at
-# its own pinned thread count. A top's sign-off reads its tile's run, and
-# the grade's clock check reads the parasitics of both tops' runs, so these
-# come last.
+# Rebuild the tile, the 1.0 top, the release 1.1 ECO top, both levels of
+# the 1.122 GHz grade and both spares levels of release 1.3 to GDS, hold the
+# 1.0, 1.1 and 1.2 routed DEFs to their releases, run the project's own
+# checks, and sign off the tile, the 1.1 top, both grade levels and both
+# spares levels. Independent steps run side by side, each at its own pinned
+# thread count. A top's sign-off reads its tile's run, and the clock checks
+# of the grade and of the spares top read the parasitics of the tops' runs,
+# so these come last.
 .PHONY: signoff
 signoff:
 	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift release-1.0-check
 	$(MAKE) -j 2 -O egid_floor-gds egid_tile_x28-gds
 	$(MAKE) release-1.1-check
 	$(MAKE) -j 4 -O egid_tile-signoff egid_tile_x28-signoff egid_floor-checks egid_x28-gds
-	$(MAKE) -j 2 -O egid_floor-signoff egid_x28-signoff
-	$(MAKE) egid_x28-checks
+	$(MAKE) release-1.2-check
+	$(MAKE) -j 3 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-gds
+	$(MAKE) -j 3 -O egid_tile_x28_spares-signoff egid_x28-checks egid_tile_x28_spares-checks
+	$(MAKE) egid_x28_spares-signoff
+	$(MAKE) egid_x28_spares-checks

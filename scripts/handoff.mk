@@ -15,12 +15,14 @@ HANDOFF_THREADS = $(THREADS)
 # while the module in them stays that of 1.1.
 HANDOFF_1_1_LEVELS := egid_tile egid
 HANDOFF_X28_LEVELS := egid_tile_x28 egid_x28
-HANDOFF_LEVELS := $(HANDOFF_1_1_LEVELS) $(HANDOFF_X28_LEVELS)
-HANDOFF_TILES := egid_tile egid_tile_x28
-HANDOFF_TOPS := egid egid_x28
-HANDOFF_SUMS := SHA256SUMS SHA256SUMS_x28
+HANDOFF_SPARES_LEVELS := egid_tile_x28_spares egid_x28_spares
+HANDOFF_LEVELS := $(HANDOFF_1_1_LEVELS) $(HANDOFF_X28_LEVELS) $(HANDOFF_SPARES_LEVELS)
+HANDOFF_TILES := egid_tile egid_tile_x28 egid_tile_x28_spares
+HANDOFF_TOPS := egid egid_x28 egid_x28_spares
+HANDOFF_SUMS := SHA256SUMS SHA256SUMS_x28 SHA256SUMS_spares
 SHA256SUMS_LEVELS := $(HANDOFF_1_1_LEVELS)
 SHA256SUMS_x28_LEVELS := $(HANDOFF_X28_LEVELS)
+SHA256SUMS_spares_LEVELS := $(HANDOFF_SPARES_LEVELS)
 
 # The grade's make rules are read after this file, so a prerequisite that
 # names its libraries, views or module is expanded a second time, once
@@ -37,6 +39,14 @@ egid_tile_FROM := egid_tile
 egid_FROM = $(HANDOFF_TOP_FROM)
 egid_tile_x28_FROM := egid_tile_x28
 egid_x28_FROM := egid_x28
+egid_tile_x28_spares_FROM := egid_tile_x28_spares
+egid_x28_spares_FROM := egid_x28_spares
+
+# A spares level keeps the constraints of the grade level that it starts
+# from.
+egid_tile_x28_spares_SDC_LEVEL := egid_tile_x28
+egid_x28_spares_SDC_LEVEL := egid_x28
+handoff_sdc_level = $(or $($(1)_SDC_LEVEL),$(1))
 
 # Liberty read-back limits, in ps. A model figure that is optimistic against
 # the routed level hides a violation at the chip, so it may differ by a
@@ -52,6 +62,8 @@ egid_tile_HANDOFF_CELLS = $(LIB_FILES)
 egid_HANDOFF_CELLS = $(LIB_FILES)
 egid_tile_x28_HANDOFF_CELLS = $(X28_LIB_FILES)
 egid_x28_HANDOFF_CELLS = $(X28_LIB_FILES)
+egid_tile_x28_spares_HANDOFF_CELLS = $(X28_LIB_FILES)
+egid_x28_spares_HANDOFF_CELLS = $(X28_LIB_FILES)
 handoff_cell_libs = $(subst _SS_,_$(2)_,$($(1)_HANDOFF_CELLS))
 
 # What each level's views read beside its own: the top reads its tile's
@@ -60,14 +72,20 @@ egid_tile_HANDOFF_LEFS := $(LEF_FILES)
 egid_HANDOFF_LEFS := $(LEF_FILES) $(HANDOFF)/egid_tile/egid_tile.lef $(MACRO_LEFS)
 egid_tile_x28_HANDOFF_LEFS = $(X28_LEF_FILES)
 egid_x28_HANDOFF_LEFS = $(X28_LEF_FILES) $(HANDOFF)/egid_tile_x28/egid_tile_x28.lef $(MACRO_LEFS)
+egid_tile_x28_spares_HANDOFF_LEFS = $(X28_LEF_FILES)
+egid_x28_spares_HANDOFF_LEFS = $(X28_LEF_FILES) $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares.lef $(MACRO_LEFS)
 egid_tile_HANDOFF_LIBS :=
 egid_HANDOFF_LIBS = $(HANDOFF)/egid_tile/egid_tile_$(1).lib $(MACRO_LIBS)
 egid_tile_x28_HANDOFF_LIBS :=
 egid_x28_HANDOFF_LIBS = $(HANDOFF)/egid_tile_x28/egid_tile_x28_$(1).lib $(MACRO_LIBS)
+egid_tile_x28_spares_HANDOFF_LIBS :=
+egid_x28_spares_HANDOFF_LIBS = $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_$(1).lib $(MACRO_LIBS)
 egid_tile_VIEWS_SDC := $(TILE_VIEWS_SDC)
 egid_VIEWS_SDC := constraints/egid_views.sdc
 egid_tile_x28_VIEWS_SDC = $(X28_TILE_VIEWS_SDC)
 egid_x28_VIEWS_SDC := constraints/egid_x28_views.sdc
+egid_tile_x28_spares_VIEWS_SDC = $(X28_TILE_VIEWS_SDC)
+egid_x28_spares_VIEWS_SDC := constraints/egid_x28_views.sdc
 
 # The tiles' abstract and timing views are those that the tops' sign-off
 # read.
@@ -75,6 +93,8 @@ egid_tile_VIEWS_LEF := $(TILE_LEF)
 egid_tile_VIEWS_LIB = $(TILE_VIEWS)/egid_tile_$(1).lib
 egid_tile_x28_VIEWS_LEF = $(X28_TILE_LEF)
 egid_tile_x28_VIEWS_LIB = $(X28_TILE_VIEWS)/egid_tile_$(1).lib
+egid_tile_x28_spares_VIEWS_LEF = $(SPARES_TILE_LEF)
+egid_tile_x28_spares_VIEWS_LIB = $(SPARES_TILE_VIEWS)/egid_tile_$(1).lib
 
 # Each timing model is read back with the parasitics that it was written
 # from: the tile's come from the layout tool's extraction in its views
@@ -83,6 +103,8 @@ egid_tile_MODEL_SPEF = $(TILE_VIEWS)/egid_tile_$(1).spef
 egid_MODEL_SPEF = $(HANDOFF)/egid/egid_$(1).spef
 egid_tile_x28_MODEL_SPEF = $(X28_TILE_VIEWS)/egid_tile_$(1).spef
 egid_x28_MODEL_SPEF = $(HANDOFF)/egid_x28/egid_x28_$(1).spef
+egid_tile_x28_spares_MODEL_SPEF = $(SPARES_TILE_VIEWS)/egid_tile_$(1).spef
+egid_x28_spares_MODEL_SPEF = $(HANDOFF)/egid_x28_spares/egid_x28_spares_$(1).spef
 
 # The chain lengths that each level's scan stitching used.
 views_chain_lengths = $$(awk '!/^\#/ { print $$3 }' $(1))
@@ -91,16 +113,22 @@ egid_tile_CHAIN_LENGTHS = $(call views_chain_lengths,$(TILE_CHAINS))
 egid_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_FROM)/scan.log)
 egid_tile_x28_CHAIN_LENGTHS = $(call views_chain_lengths,$(X28_TILE_CHAINS))
 egid_x28_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_x28_FROM)/scan.log)
+egid_tile_x28_spares_CHAIN_LENGTHS = $(call views_chain_lengths,$(SPARES_TILE_CHAINS))
+egid_x28_spares_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
 egid_tile_BLOCK_CHAINS :=
 egid_BLOCK_CHAINS := $(HANDOFF)/egid_tile/egid_tile_scan.txt
 egid_tile_x28_BLOCK_CHAINS :=
 egid_x28_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28/egid_tile_x28_scan.txt
+egid_tile_x28_spares_BLOCK_CHAINS :=
+egid_x28_spares_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_scan.txt
 
 # The grade takes the place of release 1.1 with no change at integration,
 # so its abstract pins and outline and its scan chains are held to those of
 # the 1.1 level that it replaces.
 egid_tile_x28_REPLACES := egid_tile
 egid_x28_REPLACES := egid
+egid_tile_x28_spares_REPLACES := egid_tile
+egid_x28_spares_REPLACES := egid
 
 define handoff_level
 # layout and netlist as signed off
@@ -185,6 +213,19 @@ endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
+# Each spares level goes out with its spare inventory, as its ECO wrote it:
+# every spare's cell, place and group, and each spare flop's clock leaf and
+# latency.
+define handoff_spares
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(BUILD)/$(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(BUILD)/$(1)/spares.txt $$@
+
+$(1)_HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1)_spares.txt
+endef
+
+$(foreach level,$(HANDOFF_SPARES_LEVELS),$(eval $(call handoff_spares,$(level))))
+
 # The delivered constraints are plain SDC, one file for each mode and
 # corner. The project's constraints count every port budget from the
 # register nearest the mean clock arrival, which the sign-off tool's helper
@@ -218,7 +259,8 @@ handoff_session_inputs = $(call handoff_timer_libs,$(1),$(3)) $(call $(1)_HANDOF
 define handoff_constraints
 # Resolve the helper's reference pin on the routed level at the corner and
 # write the mode's constraints as plain commands.
-$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$$$$(call level_top,$(1))_common.sdc \
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(call handoff_sdc_level,$(1))_$(2).sdc \
+    constraints/$$$$(call level_top,$(1))_common.sdc \
     $(SDC_HELPER) scripts/plain_sdc.tcl $$$$(call handoff_session_inputs,$(1),$(2),$(3))
 	@echo "== $(1) $(2) constraints at $(3), plain"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
@@ -233,11 +275,13 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc constraints/$$$$(c
 # plain file, read from the hand-off folder, where nothing of the project
 # can be sourced.
 $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.tsv $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sourced.sdc &: \
-    constraints/$(1)_$(2).sdc constraints/$$$$(call level_top,$(1))_common.sdc $(SDC_HELPER) scripts/sdc_timing.tcl \
+    constraints/$(call handoff_sdc_level,$(1))_$(2).sdc constraints/$$$$(call level_top,$(1))_common.sdc \
+    $(SDC_HELPER) scripts/sdc_timing.tcl \
     $$$$(call handoff_session_inputs,$(1),$(2),$(3))
 	@echo "== $(1) $(2) port timing at $(3), sourced constraints"
 	@mkdir -p $$(@D)
-	env TOP=$$(call level_top,$(1)) FORM=sourced SDC=constraints/$(1)_$(2).sdc SDC_FOLDER=. $$(call handoff_session,$(1),$(2),$(3)) \
+	env TOP=$$(call level_top,$(1)) FORM=sourced SDC=constraints/$(call handoff_sdc_level,$(1))_$(2).sdc SDC_FOLDER=. \
+	  $$(call handoff_session,$(1),$(2),$(3)) \
 	  OUT=$$(@D)/sdc_$(2)_$(3)_sourced.tsv OUT_SDC=$$(@D)/sdc_$(2)_$(3)_sourced.sdc \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/sdc_timing.tcl \
 	  > $$(@D)/sdc_$(2)_$(3)_sourced.log 2>&1 || { tail -n 20 $$(@D)/sdc_$(2)_$(3)_sourced.log; exit 1; }
@@ -264,7 +308,8 @@ $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).rpt: $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_sou
     $(HANDOFF_LOGS)/$(1)/sdc_$(2)_$(3)_plain.tsv scripts/compare_sdc_timing.py
 	@echo "== $(1) $(2) port timing at $(3), plain against sourced"
 	python3 scripts/compare_sdc_timing.py --sourced $$< --plain $$(word 2,$$^) \
-	  --title "$(1) $(2) at $(3): $(1)_$(2)_$(3).sdc against constraints/$(1)_$(2).sdc" --out $$@.log
+	  --title "$(1) $(2) at $(3): $(1)_$(2)_$(3).sdc against constraints/$(call handoff_sdc_level,$(1))_$(2).sdc" \
+	  --out $$@.log
 	mv $$@.log $$@
 endef
 

@@ -176,3 +176,12 @@ $(SPARES_TOP)/spares.png: $(SPARES_TOP)/final.odb scripts/spares_picture.py scri
 
 .PHONY: spares-pictures
 spares-pictures: $(SPARES_TILE)/spares.png $(SPARES_TOP)/spares.png
+
+# The spares ECO reads the routed 1.2 levels, and 1.3 must stay a drop-in
+# for the released 1.2, so both rebuilt 1.2 DEFs must equal, byte for byte,
+# those of the 1.2 release run, whose digests runs/release_1_2_def.sha256
+# keeps.
+.PHONY: release-1.2-check
+release-1.2-check: $(X28_TILE)/final.odb $(X28_TOP)/final.odb runs/release_1_2_def.sha256
+	@echo "== routed 1.2 DEFs against the 1.2 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_2_def.sha256
