@@ -100,6 +100,10 @@ function_1_1() {
   check signoff_floor_function signoff run signoff/egid_floor.toml --only lock,design,bench --out build/ci/signoff_floor_function
   check signoff_tile_x28_function signoff run signoff/egid_tile_x28.toml --only lock,design,bench --out build/ci/signoff_tile_x28_function
   check signoff_x28_function signoff run signoff/egid_x28.toml --only lock,design,bench --out build/ci/signoff_x28_function
+  check signoff_tile_x28_spares_function signoff run signoff/egid_tile_x28_spares.toml --only lock,design,bench \
+    --out build/ci/signoff_tile_x28_spares_function
+  check signoff_x28_spares_function signoff run signoff/egid_x28_spares.toml --only lock,design,bench \
+    --out build/ci/signoff_x28_spares_function
   check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
 }
 
@@ -121,7 +125,10 @@ layout_1_0() {
 }
 
 # The grade's tile through placement with the same checks, then routed for
-# the views that the grade's top reads, and the top through placement.
+# the views that the grade's top reads, and the top through placement. The
+# spares tile is then made on the routed grade tile, and both spares levels
+# get sign-off's early check: the tile on its placed groups, the top, whose
+# 1.2 layout CI does not route, on its synthesized netlist.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check
@@ -133,6 +140,11 @@ layout_x28() {
   check top_x28_layout_check make egid_x28-check
   check top_x28_equivalence make egid_x28-equiv
   check top_x28_early make egid_x28-early
+  check tile_x28_spares_views make egid_tile_x28_spares-views
+  check tile_x28_spares_early signoff run signoff/egid_tile_x28_spares.toml --early build/egid_tile_x28_spares/place.odb \
+    --out build/ci/signoff_tile_x28_spares_early -j "$THREADS"
+  check top_x28_spares_early signoff run signoff/egid_x28_spares.toml --early build/egid_x28/synth.v \
+    --out build/ci/signoff_x28_spares_early -j "$THREADS"
 }
 
 # groups side by side
