@@ -86,9 +86,8 @@ signoff:
 	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift release-1.0-check
 	$(MAKE) -j 2 -O egid_floor-gds egid_tile_x28-gds
 	$(MAKE) release-1.1-check
-	$(MAKE) -j 4 -O egid_tile-signoff egid_tile_x28-signoff egid_floor-checks egid_x28-gds
+	$(MAKE) -j 5 -O egid_tile-signoff egid_tile_x28-signoff egid_tile_x28_spares-signoff egid_floor-checks \
+	  egid_x28_spares-gds
 	$(MAKE) release-1.2-check
-	$(MAKE) -j 3 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-gds
-	$(MAKE) -j 3 -O egid_tile_x28_spares-signoff egid_x28-checks egid_tile_x28_spares-checks
-	$(MAKE) egid_x28_spares-signoff
-	$(MAKE) egid_x28_spares-checks
+	$(MAKE) -j 3 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-signoff
+	$(MAKE) -j 3 -O egid_x28-checks egid_tile_x28_spares-checks egid_x28_spares-checks

@@ -140,8 +140,8 @@ layout_x28() {
   check top_x28_layout_check make egid_x28-check
   check top_x28_equivalence make egid_x28-equiv
   check top_x28_early make egid_x28-early
-  check tile_x28_spares_views make egid_tile_x28_spares-views
-  check tile_x28_spares_early signoff run signoff/egid_tile_x28_spares.toml --early build/egid_tile_x28_spares/place.odb \
+  check tile_x28_spares_views make -j 3 egid_tile_x28_spares-views
+  check tile_x28_spares_early signoff run signoff/egid_tile_x28_spares.toml --early build/egid_tile_x28_spares/final.def \
     --out build/ci/signoff_tile_x28_spares_early -j "$THREADS"
   check top_x28_spares_early signoff run signoff/egid_x28_spares.toml --early build/egid_x28/synth.v \
     --out build/ci/signoff_x28_spares_early -j "$THREADS"
