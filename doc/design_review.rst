@@ -8,10 +8,12 @@ corners, the clock and power plans, and the block's own hazards. Only faults
 that a failing case shows are listed. Rows 1 to 11 come from that check, and
 rows 12 to 16 are cases found after the plan was fixed, handled the same way.
 Rows 17 to 20 come from the same check of the release 1.1 change, the
-candidate score floor made as an ECO on the routed 1.0 top, and rows 21 to 25
-from that of the release 1.2 change, the 1.122 GHz grade. Every fix is now
-part of the specification or of the interface document, or, for the grade,
-of its level settings and the integration notes.
+candidate score floor made as an ECO on the routed 1.0 top, rows 21 to 25
+from that of the release 1.2 change, the 1.122 GHz grade, and rows 26 to 30
+from that of the release 1.3 change, spare cells in the grade. Every fix is
+now part of the specification or of the interface document, or, for the
+grade and its spares, of their level settings, their sign-off
+configurations and the integration notes.
 
 The status names the run, recorded under ``runs/``, in which the covering test
 or check last passed.
@@ -334,3 +336,84 @@ or check last passed.
      - passed, runs ``egid_x28_route`` (``SHIFT PASS`` through both tile
        chains and the sixteen top chains), ``tile_x28_signoff`` and
        ``signoff_record_1_2`` (sign-off ``equiv``)
+   * - 26
+     - The grade tile's shift run counts the scan flip-flops of the final
+       netlist and takes two chains of half that each. With 24 spare scan
+       flip-flops off the chains it expects 2,274 and 2,275 flops where the
+       chains hold 2,262 and 2,263, compares ``scan_out`` 12 edges early and
+       fails. The final layout checks of both levels report scan flip-flops
+       on no chain and scan-enable pins off the ``scan_en`` tree. A later
+       change that uses a spare flip-flop either leaves a register unscanned
+       or changes a top chain's 1.1 length.
+     - high
+     - Every spare is named with the prefix ``spare_``, and the layout
+       checks leave those cells out with the reason. The tile's shift run
+       takes its chain lengths from the chain trace. A register bit that a
+       metal-only change adds stays unscanned and is listed in the
+       specification and the integration notes.
+     - ``make egid_tile_x28_spares-final-check``, ``make
+       egid_tile_x28_spares-shift``, ``make egid_x28_spares-final-check``
+       and ``make egid_x28_spares-scan-shift``
+     - passed, run ``spares_eco_1_3`` (final layout checks, ``SHIFT
+       PASS`` with the traced lengths)
+   * - 27
+     - The clock leaf nearest a group can be wrong for a spare flip-flop. At
+       the top, the tiles' branches reach the tile pins 163.6 ps (SS) and
+       98.8 ps (FF) ahead of the top's registers, so a spare flip-flop on
+       one that later feeds the candidate register loses about 99 ps of
+       hold against +14.4 ps at FF, and 48 of them would move the
+       registers' mean arrival by about 2.3 ps of the 5 ps that the drop-in
+       allows. In the tile, 2,816 of 4,525 registers sit behind the 96
+       load-word clock gates, which tick only on a load, so a spare
+       flip-flop there cannot serve as a pipeline bit.
+     - high
+     - Spare flip-flops hang only on leaves of the level's own ungated
+       register tree, which a buffer drives, which reach register clock
+       pins only and which are reached from ``clk`` through buffers only. A
+       leaf's registers must arrive at SS within 2 ps of the mean of those
+       that the group serves, the nearest such leaf is taken, and a leaf
+       takes at most two spare flip-flops. The inventory gives each one's
+       arrival against its group's mean at SS and FF, with a limit of 5 ps.
+     - The ECO's clock latency report in the spare inventory
+       (``build/LEVEL/spares.txt``), and sign-off checks ``clocks`` and
+       ``slack``
+     - passed, runs ``spares_eco_1_3`` (largest difference 2.2 ps in the
+       tile, 3.0 ps in the top) and ``signoff_record_1_3``
+   * - 28
+     - Sign-off leaves fillers, decap cells among them, out of its placement
+       rule, and an ``except`` entry that matches no change fails. Listed
+       there, the fillers that the spares replace fail the frozen check, as
+       they did on the 1.1 ECO's first sign-off (run ``floor_eco``).
+     - high
+     - The removed fillers go into a generated list,
+       ``signoff/LEVEL_removed_fillers.txt``, which ``make
+       LEVEL-fillers-check`` holds to the ECO's own record. The frozen check
+       keeps ports, pins, pin order, outline, placement, clock tree and
+       logic against the routed 1.2 layout, and ``except`` names only the
+       spare flip-flops (``spare_g*_flop_*``), as added sinks of the clock
+       tree and added registers of the logic. The netlist and the base layers cannot hold, since the spares
+       are added cells standing where fillers stood.
+     - Sign-off check ``frozen`` of both spares levels, ``make
+       egid_tile_x28_spares-fillers-check`` and ``make
+       egid_x28_spares-fillers-check``
+     - passed, run ``signoff_record_1_3`` (``frozen`` 8 of 8 at both
+       levels, 24 and 40 spare flops excepted)
+   * - 29
+     - Every cell of the block must serve the function, and a spare serves
+       none in the base.
+     - low
+     - The specification states spares as the one exception, kept for
+       metal-only changes, with their count and area.
+     - The specification, section Spares, and the spare inventory
+     - passed, run ``spares_eco_1_3``
+   * - 30
+     - A group of 18 cells takes 157 sites, 8.48 um of row or 2.29 um2 with
+       its tie cells. The 24 groups first planned for the top take
+       54.9 um2, about 2.2% of the 2,473.5 um2 of the routed 1.2 top's own
+       cells, over the 2% limit.
+     - low
+     - The top takes 20 groups, placed by the 20 um rule around its
+       candidate, argmax, configuration and feeder registers, about 1.8% of
+       its cells.
+     - The spare inventory's count and area in run ``spares_eco_1_3``
+     - passed, run ``spares_eco_1_3`` (45.78 um2, 1.82% of the top's cells)

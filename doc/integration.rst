@@ -796,3 +796,119 @@ scan chains                                     2,475 flops on chains 0,    the 
 The grade's latencies are those of its RTL, which is that of 1.1, since the
 tile met timing at 891 ps without splitting a stage. The grade draws about
 6% more power than 1.1, most of it from the faster clock.
+
+Release 1.3
+-----------
+
+Release 1.3 is the grade of release 1.2 with groups of spare cells in both
+levels, so that a later change of function or timing can be made in the
+metal layers alone once your base is released. Section `Release 1.2`_
+holds for it unless this section says otherwise. Its levels are
+``egid_x28_spares`` and ``egid_tile_x28_spares``, and its modules are still
+``egid`` and ``egid_tile``.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds 16 spare LVT cells (logic gates, two scan flip-flops and two
+buffers) and a tie-low and a tie-high cell. Every input of a spare is tied
+and every output is open, and the specification (section Spares) gives the
+mix. Each tile holds 12 groups and the top 20 in the spine, 116 in all.
+
+The tile's group centres below are in the tile's own coordinates. In the
+block, add the tile's x (see `Outline and orientation`_), and take y as
+125.28 + y in a north tile and 77.22 - y in a south tile, which stands in
+MX. Groups 1, 2, 4 and 7 lie within 20 um of every register of the score
+and feature slices, and the others are spread over the tile.
+
+=====  ======  ======  =====  ======  ======
+group  x (um)  y (um)  group  x (um)  y (um)
+=====  ======  ======  =====  ======  ======
+0      11.367  1.890   6      77.625  35.640
+1      38.826  8.100   7      43.146  48.195
+2      62.721  5.400   8      58.887  63.180
+3      3.105   20.925  9      4.158   75.060
+4      42.606  31.995  10     32.670  75.060
+5      15.795  42.390  11     80.055  75.330
+=====  ======  ======  =====  ======  ======
+
+All of the top's groups are needed to reach every register of the
+candidate logic, the argmax, the configuration decoder and both feeders
+within 20 um.
+
+=====  =======  =======  =====  =======  =======
+group  x (um)   y (um)   group  x (um)   y (um)
+=====  =======  =======  =====  =======  =======
+0      36.936   79.110   10     55.890   121.770
+1      190.188  78.300   11     83.241   121.500
+2      81.081   86.535   12     120.609  119.340
+3      12.015   96.120   13     128.574  116.100
+4      36.828   101.520  14     159.678  120.960
+5      104.463  100.035  15     219.294  124.200
+6      195.210  113.130  16     243.054  120.960
+7      197.478  105.570  17     271.080  122.040
+8      271.080  112.590  18     300.078  119.475
+9      14.958   124.200  19     319.788  123.930
+=====  =======  =======  =====  =======  =======
+
+``make handoff`` writes the views of 1.3 as those of the grade (see `Grade
+views`_), named by its levels and with their checksums in
+``SHA256SUMS_spares``, and a spare inventory for each level
+(``egid_tile_x28_spares/egid_tile_x28_spares_spares.txt`` and
+``egid_x28_spares/egid_x28_spares_spares.txt`` under ``build/handoff/``).
+A line gives a spare's instance, cell, placement and group, and a
+flip-flop's line adds its clock leaf and its arrival against the mean of
+its group's registers at SS and FF. Each tile's spares stand under its
+instance, ``u_tile_0`` to ``u_tile_7``.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+#. Pick a group near the logic that changes, by the inventory.
+#. Cut each input that the change uses from the group's tie net
+   (``spare_gNN_tie_low`` or ``spare_gNN_tie_high``), and connect it and
+   the spare's output in metal. Unused inputs stay tied.
+#. For an added register bit, use a spare flip-flop, whose clock already
+   matches its group's registers within 5 ps. Only D is cut from the tie
+   net, SE and SI stay tied low, and the output is QN, inverted. The bit
+   stays out of the scan chains, since stitching it would change the
+   chip's test files, and the specification (section Spares) and these
+   notes list it as unscanned. Release 1.3 adds none.
+#. Hold the changed layout to the 1.3 layout with sign-off's frozen check,
+   keeping the base layers, so that no cell moves or changes.
+
+Drop-in for 1.2 and 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Same as releases 1.2 and 1.1
+     - Held by
+   * - Both outlines, and every signal pin at its layer, shape, place and
+       order, with the M9 supply straps
+     - Sign-off check ``frozen`` (outline, ports, pins, pin order) of each
+       level against the routed 1.2 layout, ``make
+       egid_tile_x28_spares-lef-check`` (tile abstract equal to the
+       grade's), and the hand-off's comparison of the abstracts with 1.1's
+   * - Every 1.2 cell in its place, and the clock tree, whose only added
+       sinks are the spare flip-flops
+     - Sign-off check ``frozen`` (placement, clock tree, logic), and ``make
+       LEVEL-fillers-check``
+   * - Sixteen scan chains, each with its 1.1 ports, length and inversion
+     - ``make egid_x28_spares-scan-shift``, and the hand-off's comparison
+       of the scan files
+   * - Mean clock arrival at the port registers within 5 ps of 363.6, 275.1
+       and 224.7 ps at SS, TT and FF, and output hold slack at FF at least
+       +47.5 ps
+     - ``make egid_x28_spares-clock-latency``, which times the 1.1 top and
+       the spares top with the parasitics of their sign-off runs
+   * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
+     - Sign-off checks of the port budgets
+
+Sign-off reads the registers' mean clock arrival in the spares top at
+364.9, 275.1 and 224.1 ps at SS, TT and FF, +1.3, +0.0 and -0.6 ps from
+1.1, and its output hold slack at FF at +51.4 ps (run
+``signoff_record_1_3``). The spares tile's abstract equals the grade
+tile's, and so 1.1's.

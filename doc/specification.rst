@@ -998,3 +998,141 @@ placement met timing with no failing endpoint and 3.6% SLVT, and the two
 stages of the Newton step kept +35.6 and +30.1 ps (run
 ``tile_x28_first_placement``). The step is not split, and the grade's RTL
 is that of 1.1.
+
+Spares
+------
+
+Release 1.3 adds groups of spare cells to both levels of the grade. Once
+the chip's base layers are released, a change of function or timing costs
+a full mask set unless it can be made in metal alone, with cells already
+standing in the base. Spares are the one class of cells that serve no
+function of the base. They are kept for metal-only changes and are the only
+exception to the rule that every cell serves the function.
+
+The levels are ``egid_tile_x28_spares`` and ``egid_x28_spares``, with the
+grade's modules, ports and limits. A placement-only ECO on each routed 1.2
+layout (``flow/egid_tile_x28_spares/``) removes the fillers where a group
+goes, places the group on their sites, ties and clocks it, routes its nets,
+fills again and writes the spare inventory (``build/LEVEL/spares.txt``).
+No 1.2 cell moves or changes.
+
+Spare group
+~~~~~~~~~~~
+
+A metal-only change of this design is most likely to touch a compare or a
+decode (the score floor's compare, the tie rule of the best track, the
+decode of a load address), a select in a field or a feature path, one or
+two register bits, a slow or long net, or a hold miss. A group holds cells
+for each of these, all LVT (``_ASAP7_75t_L``) so that a patched path keeps
+the timing of the paths around it.
+
+==========  ============  =====  ===========  ================================
+name        cell          count  inputs tied  change
+==========  ============  =====  ===========  ================================
+``nand2``   ``NAND2x1``   2      high         compare or decode
+``nor2``    ``NOR2x1``    2      low
+``aoi21``   ``AOI21x1``   1      low
+``oai21``   ``OAI21x1``   1      high
+``xor2``    ``XOR2x2``    1      low
+``xnor2``   ``XNOR2x2``   1      high
+``inv``     ``INVx2``     2      low
+``ao22``    ``AO22x1``    1      low          select in a field or feature
+``aoi22``   ``AOI22x1``   1      high         path
+``flop``    ``SDFHx1``    2      low          one or two added register bits
+``buf``     ``BUFx4``     1      low          slow or long net
+``hold``    ``BUFx2``     1      low          hold miss
+``tielo``   ``TIELOx1``   1                   the group's constant 0
+``tiehi``   ``TIEHIx1``   1                   the group's constant 1
+==========  ============  =====  ===========  ================================
+
+The XOR and XNOR gates have drive 2 because in this kit they are narrower
+than those of drive 1. The hold buffer is the cell that the flow's hold
+repair uses, since the kit's delay cells (``HB*xp67``) are kept from the
+flow for their dense pins. A group has 18 cells in 157 sites, 8.48 um of
+row or 2.29 um2.
+
+The inputs of the gates and buffers are tied as the table gives, 17 low
+and 13 high, so that each tie cell takes about half of them. The
+flip-flops' D, SI and SE pins are tied low, which holds scan enable
+inactive. The tie nets are ``spare_gNN_tie_low`` and
+``spare_gNN_tie_high``, and every output is open. Each spare is named
+``spare_gNN_NAME_K`` (group NN, copy K), is placed FIRM and is marked
+dont_touch, as its tie nets are, so that no repair uses or removes it.
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+A spare flip-flop needs a clock, since sign-off fails an unclocked
+register and a bit made from it later needs the clock of its neighbours.
+It hangs on a leaf of its level's own ungated register tree, a net that a
+buffer drives, that reaches register clock pins only and that is reached
+from ``clk`` through buffers only. This rules out the tiles' branches at
+the top, which reach the tile pins 99 to 164 ps ahead of the top's
+registers, and in the tile the 96 load-word clock gates, which tick only
+on a load and clock 2,816 of the 4,525 registers (egid design review,
+row 27).
+
+A group serves the registers within 20 um of its centre that lie nearer
+to it than to any other group. A spare flip-flop takes the leaf with the
+nearest buffer among those whose registers' mean arrival at SS lies
+within 2 ps of its group's, and a leaf takes at most two. The inventory
+gives each one's arrival against its group's mean at SS and FF on the
+extracted layout, and the limit is 5 ps, which leaves 3 ps for the spare
+flip-flop's own arrival on its leaf.
+
+The spare flip-flops stay off the scan chains, because each chain's length
+and inversion are fixed for integration (see `Test`_). The project's final
+layout checks leave out the ``spare_`` cells for that reason, and the
+tile's scan shift run takes its chain lengths from the chain trace rather
+than from a count of scan flip-flops. A register bit that a later
+metal-only change adds on a spare flip-flop stays unscanned, since
+stitching it would change the chip's test files, and it must be listed in
+this section and in the integration notes. Release 1.3 adds none.
+
+Count and spread
+~~~~~~~~~~~~~~~~
+
+Every register that a change is likely to touch must lie within 20 um
+(Manhattan) of a group's centre, and the spares may take at most 2% of a
+level's cell area. The tile has 12 groups, whose targets are the 166
+registers of the score and feature slices. The top has 20 groups (egid
+design review, row 30) in the spine's rows (y = 77.22 to 125.28 um), whose
+targets are every register of ``u_candidate`` (the candidate register and
+the running best score ``held_score_q``), ``u_argmax``,
+``u_config_decoder``, ``u_track_feeder`` and ``u_cluster_feeder``.
+
+The places are found on the routed 1.2 DEF. A window of 6.48 um by 8 rows
+qualifies when its fillers hold twice the group's sites, and the group is
+packed into them. For each window the search measures M2, M3 and M4 (the
+tracks free across it, the tracks crossing it and the share of their
+length in use), so that the next change can reach the group. Groups first
+cover the targets, within 18 um to keep 2 um in hand, each in the window
+with the most free tracks among those that cover at least 90% as many
+uncovered targets as the best. The others are spread k-centre style, each
+near the register farthest from every group so far, over all registers in
+the tile and over the targets at the top.
+
+==========================================  ====================  ======================
+figure (run ``spares_eco_1_3``)             tile                  top
+==========================================  ====================  ======================
+groups, spare cells                         12, 216               20, 360
+groups that cover the targets               4                     20
+farthest target, farthest register          17.8, 27.4 um         18.0, 90.8 um
+area, share of the level's cells            27.47 um2, 0.66%      45.78 um2, 1.82%
+ungated clock leaves used, of all           12 of 60              23 of 116
+largest clock difference                    2.2 ps                3.0 ps
+==========================================  ====================  ======================
+
+``make LEVEL-spares-check`` holds each inventory to its level's group
+count, the group's mix and the area and clock limits above. Only the spare flip-flops' clock pins draw more than leakage, about
+1.36 uW each at TT as estimated from the flip-flops that never toggle in
+run ``signoff_record_1_2``, so the block's 232 add about 0.3 mW to its
+219.9 mW. Sign-off reads 13.80 mW for the spares tile against 13.75 mW for
+the grade tile, and 220.35 mW for the spares top against 219.92 mW (run
+``grade_power``).
+
+Sign-off holds each level to its routed 1.2 layout (ports, pins, pin
+order, outline, placement, clock tree and logic), with the spare
+flip-flops as the tree's only added sinks (egid design review, row 28). A
+metal-only change on release 1.3 is held to the 1.3 layout with its base
+layers kept. The drop-in is in egid integration, section Release 1.3.

@@ -55,6 +55,19 @@ egid_tile_x28,setup_slack_ns,0.065067
 egid_tile_x28,synth_cells,22034
 egid_tile_x28,timed_endpoints,18328
 egid_tile_x28,wire_length_um,178144
+egid_tile_x28_spares,bench_tile_latency_cycles,12
+egid_tile_x28_spares,cell_area_um2,4131.83
+egid_tile_x28_spares,core_area_um2,6233.88
+egid_tile_x28_spares,die_area_um2,6580.07
+egid_tile_x28_spares,excepted_endpoints,0
+egid_tile_x28_spares,exceptions,2
+egid_tile_x28_spares,hold_slack_ns,0.011352
+egid_tile_x28_spares,period_ns,0.891
+egid_tile_x28_spares,power_mw,13.796
+egid_tile_x28_spares,setup_slack_ns,0.066082
+egid_tile_x28_spares,synth_cells,22034
+egid_tile_x28_spares,timed_endpoints,18328
+egid_tile_x28_spares,wire_length_um,178349
 egid_x28,bench_event_cycles,384
 egid_x28,bench_event_latency_cycles,373
 egid_x28,cell_area_um2,2473.47
@@ -70,3 +83,18 @@ egid_x28,setup_slack_ns,0.058983
 egid_x28,synth_cells,8266
 egid_x28,timed_endpoints,18470
 egid_x28,wire_length_um,285596
+egid_x28_spares,bench_event_cycles,384
+egid_x28_spares,bench_event_latency_cycles,373
+egid_x28_spares,cell_area_um2,2519.25
+egid_x28_spares,core_area_um2,18112.2
+egid_x28_spares,die_area_um2,76315.4
+egid_x28_spares,excepted_endpoints,4
+egid_x28_spares,exceptions,4
+egid_x28_spares,hold_slack_ns,0.014129
+egid_x28_spares,max_delays_ns,0.48
+egid_x28_spares,period_ns,0.891
+egid_x28_spares,power_mw,220.353
+egid_x28_spares,setup_slack_ns,0.05604
+egid_x28_spares,synth_cells,8266
+egid_x28_spares,timed_endpoints,18470
+egid_x28_spares,wire_length_um,286008

@@ -12,9 +12,10 @@ gds = "build/egid_tile_x28_spares/final.gds"
 # The spares tile is a drop-in for the 1.2 tile. Every 1.2 cell keeps its
 # place and size, the ports, pin shapes, pin order and outline stay, and
 # the clock tree keeps its cells, places and sinks, with the spare flops
-# as its only added sinks. The logic holds too, since the spares drive
-# nothing. The netlist cannot hold, since the spares are added cells, nor
-# can the base layers, since the spares stand where fillers stood.
+# as its only added sinks. The logic holds too, with the spare flops as
+# its only added registers, since they feed nothing. The netlist cannot
+# hold, since the spares are added cells, nor can the base layers, since
+# the spares stand where fillers stood.
 # Sign-off leaves fillers out of its placement rule, and an except entry
 # that matches no change fails, so the fillers that the ECO removed are
 # listed in signoff/egid_tile_x28_spares_removed_fillers.txt instead,
@@ -24,7 +25,7 @@ gds = "build/egid_tile_x28_spares/final.gds"
 start = "build/egid_tile_x28/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_g*_flop_*"]
-reason = "the spare flip-flops are clocked from leaves of the ungated register tree, so they are added sinks of it"
+reason = "the spare flip-flops are added registers that feed nothing, clocked from leaves of the ungated register tree, so each is an added sink of the tree and an added register of the logic"
 
 # The ECO's own targets. Each bounds what it may change beyond the frozen
 # rules above.
@@ -45,6 +46,13 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The ECO routes its own nets again, the 24 tie nets and the 12 clock leaves that took a spare flop, 36 in all, and the
+# router may move a few neighbours' wires. More than twice its own nets
+# would mean that it moved unrelated wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 72
 
 [[mode]]
 name = "func"

@@ -13,17 +13,17 @@ gds = "build/egid_x28_spares/final.gds"
 # The spares top is a drop-in for the 1.2 top, and so for the 1.1 top.
 # Every 1.2 cell keeps its place and size, the ports, pin shapes, pin order
 # and outline stay, and the clock tree keeps its cells, places and sinks,
-# with the spare flops as its only added sinks. The logic holds too, since
-# the spares drive nothing. The netlist cannot hold, since the spares are
-# added cells, nor can the base layers, since the spares stand where
-# fillers stood. The removed fillers are listed in
+# with the spare flops as its only added sinks. The logic holds too, with
+# the spare flops as its only added registers, since they feed nothing.
+# The netlist cannot hold, since the spares are added cells, nor can the
+# base layers, since the spares stand where fillers stood. The removed fillers are listed in
 # signoff/egid_x28_spares_removed_fillers.txt, which make holds to the
 # ECO's own record (egid_x28_spares-fillers-check).
 [frozen]
 start = "build/egid_x28/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 except = ["spare_g*_flop_*"]
-reason = "the spare flip-flops are clocked from leaves of the top's ungated register tree, so they are added sinks of it"
+reason = "the spare flip-flops are added registers that feed nothing, clocked from leaves of the top's ungated register tree, so each is an added sink of the tree and an added register of the logic"
 
 # The ECO's own targets. Twenty groups of 18 cells each; sign-off counts
 # no fillers here.
@@ -42,6 +42,13 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+# The ECO routes its own nets again, the 40 tie nets and the 23 clock leaves that took a spare flop, 63 in all, and the
+# router may move a few neighbours' wires. More than twice its own nets
+# would mean that it moved unrelated wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 126
 
 [[mode]]
 name = "func"
