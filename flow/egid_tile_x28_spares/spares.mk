@@ -24,7 +24,9 @@ $(BUILD)/$(1)/%: private FAST_LIB_FILES = $(5)
 $(BUILD)/$(1)/%: private GDS_FILES = $(X28_GDS_FILES)
 
 # the groups' places, found on the routed 1.2 layout
-$(BUILD)/$(1)/groups.digest: $(BUILD)/$(2)/final.def $(SPARES_FLOW)/find_groups.py $(SPARES_GROUP) \
+# The search reads the routed DEF that the 1.2 finish stage writes beside
+# its database, which make knows by the database.
+$(BUILD)/$(1)/groups.digest: $(BUILD)/$(2)/final.odb $(SPARES_FLOW)/find_groups.py $(SPARES_GROUP) \
     flow/$(1)/find.toml $(3) FORCE
 	$$(digest)
 
