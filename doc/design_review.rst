@@ -354,8 +354,8 @@ or check last passed.
      - ``make egid_tile_x28_spares-final-check``, ``make
        egid_tile_x28_spares-shift``, ``make egid_x28_spares-final-check``
        and ``make egid_x28_spares-scan-shift``
-     - passed, run ``spares_eco_1_3`` (final layout checks, ``SHIFT
-       PASS`` with the traced lengths)
+     - passed, runs ``spares_eco_1_3`` (final layout checks, ``SHIFT
+       PASS`` with the traced lengths) and ``release_1_3``
    * - 27
      - The clock leaf nearest a group can be wrong for a spare flip-flop. At
        the top, the tiles' branches reach the tile pins 163.6 ps (SS) and

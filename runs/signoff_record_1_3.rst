@@ -61,6 +61,10 @@ What drc read
 drc read 36 of the tile's 72 windows and 160 of the top's 798, as for 1.2.
 Those windows reach 7 of the tile's 12 groups (1, 2, 4, 5, 7, 10 and 11)
 and 16 of the top's 20 (all but 1, 9, 11 and 12), by the box where each
-window's M1 to M3 reach. The other groups were checked only by the
+window's M1 to M3 reach. Two more drc runs of the spares tile alone, with
+other draws (``signoff run signoff/egid_tile_x28_spares.toml --only drc
+--seed 2`` and ``--seed 3``), passed on 36 windows each and reached groups
+0, 3, 6 and 8 besides, so only the tile's group 9 and the top's groups 1,
+9, 11 and 12 stand unread by sign-off's deck. Those were checked only by the
 detailed router's own rule check in the ECO's finish stage, which found no
-marker.
+marker. A top run with another draw takes about an hour and was not made.

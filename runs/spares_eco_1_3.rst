@@ -62,6 +62,36 @@ were full or off by more than 2 ps. On the first attempt the tolerance was
 3 ps, and one tile flop arrived 4.4 ps from its group's registers at SS. At
 2 ps the largest difference is 2.2 ps in the tile and 3.0 ps in the top.
 
+Project checks
+--------------
+
+=============================================  ==============================================
+check                                          result
+=============================================  ==============================================
+spares tile final layout check                 passed, SLVT 3.6%, chains of 2,262 and 2,263,
+                                               17 slices in place
+spares tile scan shift, lengths from the       ``SHIFT PASS``
+chain trace
+spares tile abstract against the grade tile's  equal (``cmp``)
+spares top final layout check                  passed, SLVT 14.3%, widest channel 2.0 um,
+                                               sixteen chains through their tiles
+spares top chains against 1.1, and shift       equal lengths and inversion, ``SHIFT PASS``
+flat timing over both levels, SS / FF          setup +53.2 / +204.5 ps, hold +39.2 /
+                                               +11.6 ps (1.2: +52.1 / +205.9, +39.2 /
+                                               +11.6)
+spares top drop, estimated on the finished     1.95% of the supply, at most 2.0% (1.2 at
+layout                                         placement: 1.94%)
+spare inventories (``LEVEL-spares-check``)     12 and 20 groups of the group's mix, 0.66%
+                                               and 1.82% of the cell area, flops within 2.2
+                                               and 3.0 ps
+removed fillers against the committed lists    188 and 167, equal
+=============================================  ==============================================
+
+The drop estimate runs on the finished layout, since the ECO has no
+placement stage of its own. With every cell of the routed top counted, it
+reads 186.5 mW against 182.3 mW for the placed 1.2 top, and lies 0.05% under
+its limit.
+
 Free tracks
 -----------
 
