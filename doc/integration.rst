@@ -1015,3 +1015,115 @@ inventory of the level (``egid_x28_scores_spares.txt``) marks every spare
 of the top used or free, and gives a used spare's pins with their nets. Two
 are used, the AO22 and the buffer of group 18 (``spare_g18_ao22_0`` and
 ``spare_g18_buf_0``), and the other 358 are free.
+
+Known weaknesses
+----------------
+
+These weaknesses of the layouts and of their sign-off are known and left as
+they are. Each names the run under ``runs/`` that shows it.
+
+Clock and timing
+~~~~~~~~~~~~~~~~
+
+- The clock insertion delay stays above the plan's 220 ps, at 365 ps at SS
+  and 227 ps at FF, because the far tiles' pins lie 330 um from ``clk`` and
+  the tile's own tree adds 165 ps (run ``clock_insertion``, and the
+  specification, section Clocking).
+- The grade top's registers reach their 1.1 arrival through a step on the
+  routed wires that sizes one padding buffer by the layout tool's
+  extraction. That extraction read the first layout 4.8 ps earlier than an
+  extraction with sign-off's settings and the second 0.7 ps earlier. The
+  step aims at 363.6 ps with that extraction and does not correct for the
+  difference, and sign-off read +1.0 ps (run ``egid_x28_clock_edges``).
+- The grade top's taps spread most at FF, 16.2 ps of the 20 allowed, since
+  the branches are balanced at SS on the global routes (run
+  ``egid_x28_clock_edges``).
+- The spares top's worst setup path, the same input path as in 1.2, lost
+  3.0 ps (+56.0 ps), and its cause was not traced (run
+  ``signoff_record_1_3``).
+- The 1.4 top's flat setup slack at SS is 1.7 ps lower than 1.3's on the
+  same input path with the same data arrival, since the clock latency on
+  its input delay, which counts from the register nearest the mean
+  arrival, rose from 395.6 to 397.3 ps. No clock net was rerouted, and the
+  choice of that register was not traced (run ``scores_eco_1_4``).
+
+Routing, drop and power
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- The scan chains of the 1.1 ECO run from each tile to a new flop in the
+  ECO's window and back to the east edge, 42 to 81 um each way. A chain
+  through far top segments was tried first and failed timing (run
+  ``floor_eco``).
+- The grade top's global routes keep a tenth of the M6 tracks for the
+  detailed router instead of a quarter. Fewer cuts in the memories' via
+  stacks alone left 386 tracks of overflow, and the smaller reserve alone
+  40. The detailed router then had no violation (run ``egid_x28_route``).
+- The grade's drop at placement is the layout tool's estimate, whose limit
+  of 2.0% rests on one comparison with sign-off, on the 1.1 top. It read
+  1.94% on the second layout's grid, and sign-off 2.23% on the routed grade
+  top, 0.27% under its target, with the worst point at the memories (run
+  ``egid_x28_route``).
+- The spares top's drop at placement is estimated on its finished layout,
+  since the ECO has no placement stage. The estimate reads 1.95%, 0.05%
+  under its limit of 2.0%, and sign-off reads 2.23%, as for 1.2 (run
+  ``spares_eco_1_3``).
+- The SRAMs have only a typical timing view, derated by 10%, so every
+  figure on a path through them is an estimate. The sign-off drop analysis
+  counts each at its Liberty power plus the specification's figure, 86.6 mW
+  for the ten (see `Power`_, run ``signoff_record``).
+
+Sign-off coverage
+~~~~~~~~~~~~~~~~~
+
+- drc reads a draw of windows only. In the ECO's sign-off it read 160 of
+  the top's 798, eight of them over the ECO window but a strip 4 um wide
+  (run ``signoff_record_1_1``), and over all 1.0 draws 54 of the tile's 72
+  (run ``drc_draws``). The grade's runs read 160 of the top's 798 windows
+  and 36 of the tile's 72 (runs ``signoff_record_1_2`` and
+  ``tile_x28_signoff``).
+- Sign-off's drc windows, with two more draws at the tile, reach 11 of the
+  tile's 12 spare groups and 16 of the top's 20. The other five were checked
+  by the router's own rule check only (run ``signoff_record_1_3``).
+- Sign-off's drc windows reach the 1.4 change from x = 297 to 318 um. The
+  last 4 um of the match bit's new net and the cut at its gate were checked
+  only by the router's own rule check (run ``signoff_record_1_4``).
+- CI runs its groups side by side and takes 12 to 23 minutes, near its aim
+  of 20, depending on what else the machine runs. The spares tile's early
+  check on its DEF takes 3 minutes of it (the release notes, sections
+  Release run of 1.2 and Release run of 1.3, give the measured runs).
+
+Spares and metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The top's twenty spare groups are all needed to bring every candidate,
+  argmax, decoder and feeder register within 20 um of a group, so none is
+  left to spread, and a top register outside those groups can lie up to
+  90.8 um from one. A layout with those registers further apart would stop
+  the search with an error (run ``spares_eco_1_3``).
+- The search judges free tracks from the routed DEF's wires and vias, not
+  from the global router's congestion map, and does not subtract the
+  tracks that the groups' own tie nets then take (run ``spares_eco_1_3``).
+- The spares top runs the tile's stage scripts with its own settings, so
+  ``flow/egid_x28_spares/`` holds settings only (run ``spares_eco_1_3``).
+- Spare groups 6 and 8 of the tile stand where M2 and M4 have almost no
+  free track. Across group 6, 0 of 60 M2 and 0 of 45 M4 tracks are free,
+  and across group 8, 2 and 2, so a change there may find no room on M1 to
+  M4 (run ``spares_eco_1_3``, and the specification, section Weak spots).
+- The top's spare groups all stand in the spine between x = 12.0 and
+  319.8 um. Groups 3 and 9 lie in the west pass-through band, but none lies
+  near the east band, where the pass-through's second stage stands, or the
+  die's east end, where the farthest register lies 90.8 um from a group. A
+  change there needs long new wires on M1 to M4 (run ``spares_eco_1_3``).
+- The 1.4 change's table names instances and nets that synthesis and
+  repair named (``net3550``, ``rebuffer3550``, ``_10283_``). A rebuild
+  that named them otherwise would stop the change's first stage, which
+  checks every row's 1.3 net, rather than rewire the wrong pins (run
+  ``scores_cut_1_4``).
+- The plan kept a splice of new branches into held special wires for a
+  router that redraws held shapes. The 1.4 change did not need it, and the
+  flow has no such stage, so a later change whose router redraws a held
+  shape fails the routing comparison and sign-off's frozen check (run
+  ``scores_eco_1_4``).
+- The cut of a moved pin's branch reads the DEF's routing statements of
+  the forms that the router writes, and stops with an error on any other
+  (run ``scores_eco_1_4``).

@@ -1221,3 +1221,35 @@ The east band, with the pass-through's second stage, and the east end of
 the die therefore lie far from every group. Each flop of that stage is
 more than 60 um from one, and among them is the top's farthest register
 (see `Count and spread`_). A change there needs long new wires on M1 to M4.
+
+Known weaknesses
+----------------
+
+These weaknesses of the design and of its verification are known and left
+as they are. Each names the run under ``runs/`` that shows it.
+
+- Both cell counts lie under the plan's estimates. The tile has 20,636
+  cells at 16 trees (22,034 in the grade) against about 26,000, and the top
+  8,262 of its own (8,266 in the grade) against about 15,000 (runs
+  ``signoff_record``, ``signoff_record_1_1``, ``tile_x28_signoff`` and
+  ``signoff_record_1_2``). ``NUM_TREES`` is already at its upper bound of
+  16, and no logic was added or removed to move the counts.
+- One mutant survives at the top, in 1.0, 1.1 and the grade: the valid term
+  of track bank 5's write enable stuck at 1, which no case can show at the
+  ports (run ``function_signoff``). It survives in 1.4 as well (run
+  ``signoff_record_1_4``).
+- The floor register's hold through a reset and its undefined power-up
+  value cannot be seen at the ports, and a floor register with a reset
+  passes every bench run (run ``floor_function``).
+- To fit the bench's twelve runs, three 1.0 stall and cut runs were folded
+  onto the floor cases, so the framing and reset cases no longer run with
+  stalls and cuts of their own (run ``floor_function``).
+- The score clamp cannot act at 16 trees and is excluded from coverage with
+  that reason (run ``function_signoff``).
+- The grade has no coverage or mutant run of its own in CI. Its RTL and
+  benches are those of 1.0 and 1.1, and its sign-off runs cover both (run
+  ``signoff_record_1_2``).
+- To fit the bench's twelve runs, the 1.4 cases are folded into the floor,
+  floor-reset and not-loaded runs, and the bench prints, but does not
+  require, the words taken in the first cycle after each reset (run
+  ``signoff_record_1_4``).

@@ -1,0 +1,393 @@
+egid releases
+=============
+
+egid is released as levels that stand side by side in one repository. A
+release adds one level or two and leaves every earlier one as it was: the
+earlier sources and scripts still build, make holds their routed DEFs to
+those of their releases byte for byte, and ``make signoff`` signs them off
+again beside the new one. The releases are given here newest first, and each
+run named below is recorded under ``runs/``.
+
+=======  ==========================  ======  =========================  ===============
+release  levels                      clock   made as                    release run,
+                                                                        commit, tag
+=======  ==========================  ======  =========================  ===============
+1.4      ``egid_x28_scores``         891 ps  a metal-only change on     ``release_1_4``,
+                                             the routed 1.3 top         ``a43484e``,
+                                                                        ``v1.4``
+1.3      ``egid_tile_x28_spares``,   891 ps  an ECO on the routed 1.2   ``release_1_3``,
+         ``egid_x28_spares``                 layouts                    ``521eae2``,
+                                                                        ``v1.3``
+1.2      ``egid_tile_x28``,          891 ps  a whole synthesis and      ``release_1_2``,
+         ``egid_x28``                        layout inside the 1.1      ``2d94f84``,
+                                             outlines                   ``v1.2``
+1.1      ``egid_floor``, with the    960 ps  a functional ECO on the    ``release_1_1``,
+         1.0 tile                            routed 1.0 top             ``2c37b5e``,
+                                                                        ``v1.1``
+1.0      ``egid_tile``, ``egid``     960 ps  the whole flow from the    ``release_1_0``,
+                                             frozen RTL                 ``8e9be18``,
+                                                                        ``v1.0``
+=======  ==========================  ======  =========================  ===============
+
+Release 1.4
+-----------
+
+Release 1.4 keeps a suppressed best track's index and score in its
+candidate, with ``match`` clear, so that you can see the scores that a
+floor suppresses (the specification, section Best track and candidate
+word). It is made as a metal-only change on the routed 1.3 top: two of its
+spare cells are connected and seven pins move between nets, with no cell
+added, moved or resized, and only M1 to M4 and their vias change (the
+integration notes, section Release 1.4). Its level is ``egid_x28_scores``,
+whose hardened block is the 1.3 spares tile, and the change's stages are in
+``flow/egid_x28_scores/``, with the RTL, model and bench changes as patches
+in ``eco/scores/``.
+
+What changed in 1.4
+~~~~~~~~~~~~~~~~~~~
+
+- A new level, ``egid_x28_scores``, made from the routed 1.3 top by four
+  stages: move the pins of a table, cut each moved pin's old branch from
+  the routed DEF, route only the new branches, and finish (run
+  ``scores_eco_1_4``). Its modules, clock, modes and ports keep their 1.1
+  names.
+- The change was found on the 1.3 netlist before any layout work (run
+  ``scores_cut_1_4``). One gate carried the floor to all 19 index and score
+  bits, so group 18's AO22 and buffer build the paired condition without
+  the floor and drive that gate's old net, and the floor's gate keeps the
+  match bit alone.
+- make first synthesizes the sources of the 1.2 grade again and holds the
+  netlist to the grade's, byte for byte, then synthesizes the 1.4 RTL, which
+  sign-off's equivalence check compares with the rewired netlist.
+- Sign-off's frozen check holds the 1.3 top's ports, pins, pin order,
+  outline, placement, base layers and clock tree, and every wire and via
+  from V4 up. Six nets are rerouted and no cell is added, moved, resized
+  or removed.
+- The bench gains cases of suppressed best tracks, of one of score 0 at
+  track index 0, of loads that enable and disable the floor in mid-traffic,
+  and of a reset in mid-traffic with an access in the first cycle after it.
+- The project's checks compare the routing with the 1.3 top's and the
+  spare inventory with the pin table, time every pin of the change's nets
+  on 1.3 and 1.4, and hold the chains, the clock at the port registers and
+  the output hold to 1.1's. ``make handoff`` adds the level's views, its
+  spare inventory with each spare used or free, its abstract pins against
+  1.3's, and a layer-by-layer comparison of its GDS with 1.3's.
+
+Release run of 1.4
+~~~~~~~~~~~~~~~~~~
+
+Release 1.4 is recorded in run ``release_1_4`` (commit ``a43484e``, tag
+``v1.4``), with its hand-off in run ``handoff_1_4``. The README, section
+Release 1.4, gives its targets against the measured results. Release 1.4
+closes the five review findings on the change (the design review, rows 31
+to 35) and every check of its own.
+
+Release 1.3
+-----------
+
+Release 1.3 adds groups of spare cells to both levels of the grade, so that
+a later change of function or timing can be made in the metal layers alone
+once the chip's base is released. There are twelve groups in each tile and
+twenty in the top's spine, each of 16 LVT cells and a tie-low and a
+tie-high cell (the specification, section Spares). They are placed as an
+ECO on the routed 1.2 layouts without moving or changing any 1.2 cell, so
+1.3 is a drop-in for 1.2 and 1.1 (the integration notes, section Release
+1.3). Its levels are ``egid_tile_x28_spares`` and ``egid_x28_spares``, and
+the ECO's stages are in ``flow/egid_tile_x28_spares/``.
+
+What changed in 1.3
+~~~~~~~~~~~~~~~~~~~
+
+- Two new levels, ``egid_tile_x28_spares`` and ``egid_x28_spares``, made
+  from the routed 1.2 levels by a search, place, tie, route, fill and
+  finish stage each (run ``spares_eco_1_3``). Their modules, clock, modes
+  and ports keep their 1.1 names.
+- A search on each routed DEF chooses windows whose fillers hold twice a
+  group and whose M2 to M4 tracks are the least used, so that every slice
+  register of the tile and every candidate, argmax, decoder and feeder
+  register of the top lies within 20 um of a group.
+- Every spare is named ``spare_gNN_*``, fixed and kept from repair, with
+  its inputs tied and its outputs open. Each spare flip-flop hangs on a
+  leaf of its level's ungated register tree, within 5 ps of the registers
+  that its group serves, and stays off the scan chains.
+- Sign-off's frozen check holds each spares level to its routed 1.2 layout:
+  ports, pins, pin order, outline, placement, clock tree and logic, with
+  the spare flip-flops as the only added sinks and registers.
+- The layout checks leave the spares out of the chain checks, the tile's
+  shift run takes its chain lengths from the chain trace, and new checks
+  hold each spare inventory to its mix, area and clock limit. The 1.0, 1.1
+  and 1.2 routed DEFs stay byte-identical to their releases (``make
+  release-1.0-check release-1.1-check release-1.2-check``).
+- ``make handoff`` adds the spares levels' views and a spare inventory for
+  each level, and CI makes the spares tile and runs both spares levels'
+  lock, function and early checks.
+- Why the grade top's power read 219.92 mW on two layouts of different
+  area, and the power by component of 1.2 and 1.3, are in run
+  ``grade_power``.
+
+Targets and results of 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps every target of the grade at 891 ps, and adds the
+spares' own. ``spares_eco_1_3`` made its layouts and ``signoff_record_1_3``
+signed them off in the working build with ``--record``, and the release run
+(``release_1_3``, commit ``521eae2``) rebuilt them from a fresh
+clone, byte for byte, and signed them off at the release bars. Every
+target is met. Figures are at SS unless a corner is named.
+
+================================  ==================  =========================  ==========================
+target                            limit               measured                   run
+================================  ==================  =========================  ==========================
+clock, spares tile (setup, hold)  891 ps, slack >= 0  +66.1 ps, +11.4 ps (FF)    ``signoff_record_1_3``
+clock, spares top (setup, hold)   891 ps, slack >= 0  +56.0 ps, +14.1 ps (FF)    ``signoff_record_1_3``
+clock, flat over both levels      891 ps, slack >= 0  +53.2 ps, +11.6 ps (FF)    ``spares_eco_1_3``
+drop-in for 1.2 (frozen: ports,   unchanged, spare    held, 24 and 40 spare      ``signoff_record_1_3``
+pins, order, outline, placement,  flops the only      flops excepted
+clock tree, logic)                added sinks
+cells moved, resized, removed     none                none                       ``signoff_record_1_3``
+spares tile abstract              the grade tile's    equal                      ``spares_eco_1_3``
+clock at the port registers,      within 5 ps of      +1.3 / +0.0 / -0.6 ps      ``signoff_record_1_3``
+SS / TT / FF                      363.6 / 275.1 /
+                                  224.7 ps
+output hold slack, FF             at least +47.5 ps   +51.4 ps                   ``signoff_record_1_3``
+scan chains                       1.1 lengths and     equal, sixteen chains      ``spares_eco_1_3``
+                                  inversion
+clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps      ``signoff_record_1_3``
+                                                      (SS / TT / FF)
+static IR drop, tile / top        0.5% / 2.5%         0.37% / 2.23%              ``signoff_record_1_3``
+drop estimate, top                at most 2.0%        1.95%                      ``spares_eco_1_3``
+SLVT share, tile / top            at most 35%         3.6% / 14.3%               ``spares_eco_1_3``
+groups, tile / top                about 12 / 20       12 / 20                    ``spares_eco_1_3``
+slice and target registers        within 20 um of a   17.8 / 18.0 um             ``spares_eco_1_3``
+                                  group
+spare area, tile / top            at most 2%          0.66% / 1.82%              ``spares_eco_1_3``
+spare flops' clock against their  within 5 ps         2.2 / 3.0 ps               ``spares_eco_1_3``
+groups' registers, tile / top
+================================  ==================  =========================  ==========================
+
+Release run of 1.3
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 is recorded in run ``release_1_3`` (commit ``521eae2``, tag
+``v1.3``), with its hand-off in run ``handoff_1_3``. It closes the five
+review findings on the spares (the design review, rows 26 to 30) and every
+check of its own.
+
+Its first release run (``release_1_3_first``, commit ``51535c8``) stopped
+after 20 minutes, before any sign-off. Make had planned the spares top's
+search before the 1.2 top was routed, since the search named the routed
+DEF, for which make has no rule. The search now depends on the routed
+database.
+
+With the spares levels' checks, CI's 41 checks took 22.9 minutes at commit
+51535c8 (``41 passed, 0 failed``), on a fresh clone with an empty home
+folder while the release run of 1.3 ran beside them. The grade's layout
+group took 22.2 minutes of it, the longest, and its spares checks 4.9
+minutes.
+
+Release 1.2
+-----------
+
+Release 1.2 adds a faster grade of the same block, at 28 times the bunch
+clock: 1.122 GHz, a period of 891 ps at the same SS corner. It carries the
+1.1 function and replaces 1.1 in the chip with no change at integration.
+It has the same ports, pins, pin order, outline and scan chains, and the
+clock reaches its port registers when it reached 1.1's (the integration
+notes, section Release 1.2). Its levels, ``egid_tile_x28`` and
+``egid_x28``, are synthesized whole from the 1.1 RTL at 891 ps with the
+LVT, SLVT and RVT libraries and placed and routed anew inside the 1.1
+outlines, with their settings in ``flow/egid_tile_x28/`` and
+``flow/egid_x28/``. The 960 ps releases stay buildable and signed off
+beside the grade.
+
+What changed in 1.2
+~~~~~~~~~~~~~~~~~~~
+
+- Two new levels of the 1.1 function at 891 ps, ``egid_tile_x28`` and
+  ``egid_x28``, whose modules, clock, modes and ports keep their 1.1 names.
+  Sign-off's frozen check holds each level's ports, pins, pin order and
+  outline to the released 1.1 layout.
+- Both levels map with the LVT, SLVT and RVT libraries from the first
+  synthesis. The tile's first placement left no failing endpoint (+30.1 ps,
+  3.6% SLVT), so the 1/pT unit's Newton step stays in one stage and the
+  latencies are those of 1.1 (run ``tile_x28_first_placement``).
+- The top's grid has wider M8 straps (1.6 um), M7 straps every 2.7 um over
+  the tiles, and memory via stacks of four rows of cuts instead of eight,
+  which freed the M6 tracks over the memories. Its first global routes have
+  no overflow, and its detailed routing starts only then (run
+  ``egid_x28_route``). At the die's edges the grid meets the edge with
+  1.1's shapes only, so the abstract's supply pins equal 1.1's (run
+  ``egid_x28_clock_edges``).
+- The top's clock branches are evened out on the global routes by the size
+  of every buffer of a branch, and on the routed wires the padding buffer in
+  front of the taps' hub is sized to bring the top's registers' mean
+  arrival nearest 1.1's (run ``egid_x28_clock_edges``).
+- The top's sixteen chains keep their 1.1 lengths and inversion, and the
+  clock reaches its port registers when it reached 1.1's.
+- The shift simulations, equivalence and every step that reads cell models
+  take all three flavours, and the 1.0 and 1.1 routed DEFs stay
+  byte-identical to their releases (``make release-1.0-check
+  release-1.1-check``).
+- ``make signoff`` builds and signs off the grade beside the 960 ps
+  levels, and ``make handoff`` writes the grade's views beside 1.1's.
+
+Targets and results of 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's figures are at SS unless a corner is named. ``tile_x28_signoff``
+and ``signoff_record_1_2`` signed off its layouts in the working build with
+``--record``, and the release run (``release_1_2``, commit ``2d94f84``)
+rebuilt them from a fresh clone, byte for byte, and signed them off at the
+release bars. Every target is met.
+
+================================  ==================  =========================  ==========================
+target                            limit               measured                   run
+================================  ==================  =========================  ==========================
+clock, tile (setup, hold)         891 ps, slack >= 0  +65.1 ps, +11.4 ps (FF)    ``tile_x28_signoff``
+clock, top (setup, hold)          891 ps, slack >= 0  +59.0 ps, +14.4 ps (FF)    ``signoff_record_1_2``
+clock, flat over both levels      891 ps, slack >= 0  +52.1 ps, +11.6 ps (FF)    ``egid_x28_clock_edges``
+uncertainty, derates              29 / 8 ps, 5%       as limited, in every mode  ``signoff_record_1_2``
+port budgets (in, out)            380, 430, 480 ps    met (sign-off ``sdc``,     ``signoff_record_1_2``
+                                                      ``slack``)
+outlines, pins, pin order         those of 1.1        unchanged (sign-off        ``tile_x28_signoff``,
+                                                      ``frozen``)                ``signoff_record_1_2``
+abstract pins                     those of 1.1        equal at both levels       ``handoff_1_2``
+clock at the port registers,      within 5 ps of      364.6 / 275.0 / 223.9 ps   ``signoff_record_1_2``
+SS / TT / FF                      363.6 / 275.1 /
+                                  224.7 ps
+output hold slack, FF             at least +47.5 ps   +52.3 ps                   ``signoff_record_1_2``
+scan chains                       1.1 lengths and     equal, sixteen chains      ``release_1_2``
+                                  inversion
+SLVT share, tile / top            at most 35%         3.7% / 14.6%               ``release_1_2``
+channels between tiles            at most 10 um       2.0 um                     ``release_1_2``
+clock taps at the top             within 20 ps        10.8 / 13.9 / 16.2 ps      ``egid_x28_clock_edges``
+                                                      (SS / TT / FF)
+global routes before detailed     no overflow         0 tracks                   ``egid_x28_clock_edges``
+routing, top
+static IR drop, tile              at most 0.5%        0.37%                      ``tile_x28_signoff``
+static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_2``
+tile latency                      at most 15 cycles   12                         ``tile_x28_signoff``
+event latency                     at most 410 cycles  373                        ``signoff_record_1_2``
+event interval, full events       at most 384 cycles  384                        ``signoff_record_1_2``
+tile cells (estimate)             about 26,000        22,034 at 16 trees         ``tile_x28_signoff``
+top's own cells (estimate)        about 15,000        8,266                      ``signoff_record_1_2``
+================================  ==================  =========================  ==========================
+
+As at 960 ps, both cell counts lie under the plan's estimates with
+``NUM_TREES`` at its upper bound of 16, and no logic was added or removed to
+move them.
+
+Release run of 1.2
+~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is recorded in run ``release_1_2`` (commit ``2d94f84``, tag
+``v1.2``), with its hand-off in run ``handoff_1_2``. It closes the five
+review findings on the grade (the design review, rows 21 to 25) and every
+check of its own.
+
+The first release run of 1.2 (``release_1_2_first``, commit ``f71a980``)
+left two of those checks failing. The top's clock taps lay 22.0 ps apart at
+SS, and its abstract had 396 supply shapes at the die's edges that 1.1's
+has not or has otherwise (``handoff_1_2_first``). The grade top's second
+layout closes both (``egid_x28_clock_edges``).
+
+With the grade's checks, CI's 36 checks took 19.5 minutes side by side from
+an empty build at commit 8a0bf86 (``36 passed, 0 failed``), against about 25
+minutes for the 1.1 checks one after another. The grade's layout group takes
+longest. At commit a5a1d36, on a fresh clone with an empty home folder and
+no other run on the machine, they took 11.6 minutes (``36 passed, 0
+failed``).
+
+Release 1.1
+-----------
+
+Release 1.1 adds a candidate score floor. Each ensemble image carries, at
+load address 99, a signed floor below which a cluster's best track gives no
+match (the specification, section Score floor). It is made as a functional
+ECO on the routed 1.0 top, so the 1.0 sources, scripts and layouts stay
+buildable as they are, and the tile is the 1.0 tile. ``eco/`` holds the
+change as patches to the RTL, the reference model and the testbench, which
+make applies to a copy in the build folder, and ``flow/egid_floor/`` holds
+the ECO's stages.
+
+What changed in 1.1
+~~~~~~~~~~~~~~~~~~~
+
+- The floor register (13 flops), the decode of load address 99, a signed
+  compare and the gating of ``match``, track index and score in front of the
+  candidate register: 86 cells as synthesized, 105 with a buffer for each
+  of the 13 scan chains that took a flop and 6 of repair (run
+  ``floor_eco``). No port, clock or timing exception is new.
+- An image whose address 99 is zero, all ones or has bit 12 clear gives
+  exactly the 1.0 candidates (run ``floor_function``).
+- 13 of the 16 scan chains are one flop longer, 2,474 or 2,475 flops, with
+  the new flop at the end of its chain (the specification, section Test).
+- The ECO removed 1,259 fillers in a 36 x 12 um window around the candidate
+  register, moved no 1.0 cell and routed 237 nets again. Every 1.0 cell,
+  port and pin and the outline are held to the 1.0 layout by sign-off's
+  frozen check.
+- The delivered constraints are plain SDC, with no file of the sign-off tool
+  to source (the integration notes, section Constraints).
+
+Targets and results of 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Figures are at SS (0.63 V, 100 C) unless a corner is named, and each names
+the run under ``runs/`` that produced it. The layouts of ``clock_insertion``
+(tile) and ``floor_eco`` (top) are the released ones. ``signoff_record`` and
+``signoff_record_1_1`` signed them off with ``--record``, and the release run
+(``release_1_1``, commit ``2c37b5e``, tag ``v1.1``) rebuilt them from a
+fresh clone, byte for byte, and found every main figure within 2% of the
+record.
+
+================================  ==================  =========================  ==========================
+target                            limit               measured                   run
+================================  ==================  =========================  ==========================
+clock, tile (setup, hold)         960 ps, slack >= 0  +38.1 ps, +11.0 ps (FF)    ``signoff_record``
+clock, top (setup, hold)          960 ps, slack >= 0  +110.3 ps, +10.8 ps (FF)   ``signoff_record_1_1``
+clock, flat over both levels      960 ps, slack >= 0  +29.9 ps, +10.7 ps (FF)    ``floor_eco``
+uncertainty, derates              29 / 8 ps, 5%       as limited, in every mode  ``signoff_record_1_1``
+port budgets (in, out)            380, 430, 480 ps    met (sign-off ``sdc``,     ``signoff_record_1_1``
+                                                      ``slack``)
+modes                             func, shift         both timed at SS, TT, FF   ``signoff_record_1_1``
+outline, tile                     at most 6,581 um2   6,580 um2                  ``signoff_record``
+outline, top                      at most 76,316 um2  76,315 um2                 ``signoff_record_1_1``
+SLVT share                        at most 35%         0% (LVT only)              ``floor_eco``
+tile starting utilization         58%                 58.2% (66.3% routed)       ``clock_insertion``
+channels between tiles            at most 10 um       2.0 um                     ``floor_eco``
+clock taps at the top             within 20 ps        14.0 ps                    ``floor_eco``
+clock insertion delay, all        planned about       365 ps (SS), 227 ps (FF)   ``floor_eco``
+registers                         220 ps
+static IR drop, tile              at most 0.5%        0.36%                      ``signoff_record``
+static IR drop, top               at most 2.5%        2.29%                      ``signoff_record_1_1``
+tile latency                      at most 15 cycles   12                         ``signoff_record``
+event latency                     at most 410 cycles  373                        ``signoff_record_1_1``
+event interval, full events       at most 384 cycles  384                        ``signoff_record_1_1``
+tile cells (estimate)             about 26,000        20,636 at 16 trees         ``signoff_record``
+top's own cells (estimate)        about 15,000        8,262                      ``signoff_record_1_1``
+ECO cells (estimate)              about 80            105                        ``floor_eco``
+================================  ==================  =========================  ==========================
+
+Both cell counts lie under the plan's estimates. ``NUM_TREES`` is already at
+its upper bound of 16, and no logic was added or removed to move the counts.
+The ECO lies over its estimate by the scan buffers and repair that the
+estimate left out.
+
+Release run of 1.1
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is recorded in run ``release_1_1`` (commit ``2c37b5e``, tag
+``v1.1``), with its hand-off in run ``handoff_1_1``. It closes the four
+review findings on the floor (the design review, rows 17 to 20) and the
+delivered constraints' dependence on the sign-off tool's SDC helper.
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at 960 ps, the tile ``egid_tile`` and the top
+``egid``, built from the RTL as frozen (the specification, section RTL
+freeze). Its tile is also the tile of release 1.1, and section `Targets
+and results of 1.1`_ gives its figures. Release 1.0 is recorded in run
+``release_1_0`` (commit ``8e9be18``, tag ``v1.0``), which was both the
+closure's clean rebuild and the release run, with its hand-off views in run
+``handoff_views``.
