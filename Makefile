@@ -262,3 +262,8 @@ include flow/egid_tile_x28_spares/spares.mk
 include scripts/checks_spares.mk
 include flow/egid_x28_scores/egid_x28_scores.mk
 include scripts/checks_scores.mk
+
+# Release 1.5: memory clock gating, as a power ECO on the routed 1.4 top
+include flow/egid_x28_gated/egid_x28_gated.mk
+include scripts/function_gated.mk
+include scripts/checks_gated.mk

@@ -1,0 +1,121 @@
+# Release 1.5: memory clock gating, as a power ECO on the routed 1.4 top
+
+# patched sources
+# The 1.5 copy takes exactly the sources of 1.4 (the 1.0 sources, eco/ and
+# eco/scores/) and then eco/gated/. The bench, model and cases are 1.4's.
+GATED := $(BUILD)/egid_x28_gated
+GATED_SOURCE := $(GATED)/source
+GATED_PATCHES := $(sort $(wildcard eco/gated/*.patch))
+GATED_FLOW := flow/egid_x28_gated
+
+$(GATED_SOURCE)/source.digest: $(FLOOR_PATCHES) $(SCORES_PATCHES) $(GATED_PATCHES) $(FLOOR_ORIGINALS) FORCE
+	$(digest)
+
+$(GATED_SOURCE)/done: $(GATED_SOURCE)/source.digest
+	@echo "== egid_x28_gated patched sources"
+	rm -rf $(GATED_SOURCE)/rtl $(GATED_SOURCE)/model $(GATED_SOURCE)/tb $(GATED_SOURCE)/tests $(GATED_SOURCE)/macros
+	mkdir -p $(GATED_SOURCE)/tests
+	cp -r rtl model tb macros $(GATED_SOURCE)/
+	cp -r tests/cases $(GATED_SOURCE)/tests/
+	for patch in $(FLOOR_PATCHES) $(SCORES_PATCHES) $(GATED_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 -s -d $(GATED_SOURCE) < $$patch || exit 1; \
+	done
+	cd $(GATED_SOURCE) && python3 model/gen_cases.py > gen_cases.log
+	touch $@
+
+.PHONY: egid_x28_gated-source
+egid_x28_gated-source: $(GATED_SOURCE)/done
+
+# synthesis
+# The 1.5 RTL, synthesized with the grade's settings, is what sign-off's
+# equivalence check compares with the gated netlist.
+GATED_RTL = $(egid_floor_RTL:$(FLOOR_SOURCE)/%=$(GATED_SOURCE)/%)
+$(GATED_RTL): $(GATED_SOURCE)/done ;
+
+$(GATED)/%: private DIGEST_SETTINGS = $(THREADS) $(DONT_USE) $(SYNTH_VERSION) $(PNR_VERSION)
+
+$(GATED)/synth.digest: $(GATED_RTL) $(egid_x28_SDC) tools/synth.tcl $(egid_x28_LIB_FILES) FORCE
+	$(digest)
+
+$(GATED)/synth.v: $(GATED)/synth.digest
+	@echo "== egid_x28_gated synth"
+	env TOP=egid LEVEL_BUILD=$(@D) THREADS=$(THREADS) DONT_USE="$(DONT_USE)" \
+	  LIB_FILES="$(egid_x28_LIB_FILES)" RTL_FILES="$(GATED_RTL)" SDC_FILE=$(firstword $(egid_x28_SDC)) \
+	  $(SYNTH) 2>&1 | tee $(@D)/synth.log
+
+.PHONY: egid_x28_gated-synth
+egid_x28_gated-synth: $(GATED)/synth.v
+
+# The 1.5 top keeps the grade top's module.
+egid_x28_gated_TOP := egid
+
+# layout stages
+# The ECO runs on the routed 1.4 top, with the spares tile's views, as a
+# stage each: put the gates in place of the memories' leaf drivers, route
+# the touched nets, and finish.
+GATED_SETTINGS := $(GATED_FLOW)/config.tcl $(SCORES_SETTINGS)
+GATED_COMMON := flow/common.tcl $(GATED_FLOW)/common.tcl $(PNR_TIMING_HOOK) $(PNR_STAGE_HOOK) tools/tools.mk \
+  $(GATED_SETTINGS) $(egid_x28_spares_LEF_FILES) $(egid_x28_spares_LIB_FILES) $(egid_x28_spares_FAST_LIB_FILES) \
+  $(egid_x28_SDC) $(egid_x28_SHIFT_SDC)
+$(GATED)/%: private LEVEL := egid_x28_gated
+$(GATED)/%: private LEF_FILES = $(egid_x28_spares_LEF_FILES)
+$(GATED)/%: private LIB_FILES = $(egid_x28_spares_LIB_FILES)
+$(GATED)/%: private FAST_LIB_FILES = $(egid_x28_spares_FAST_LIB_FILES)
+$(GATED)/%: private STAGE_SCRIPT = $(GATED_FLOW)/$(STAGE).tcl
+
+$(GATED)/gates.digest: $(SCORES)/final.odb $(GATED_FLOW)/gates.tcl $(GATED_COMMON) FORCE
+	$(digest)
+
+$(GATED)/gates.odb: STAGE := gates
+$(GATED)/gates.odb: $(GATED)/gates.digest
+	$(layout_stage)
+
+$(GATED)/route.digest: $(GATED)/gates.odb $(GATED_FLOW)/route.tcl $(GATED_COMMON) FORCE
+	$(digest)
+
+$(GATED)/route.odb: STAGE := route
+$(GATED)/route.odb: $(GATED)/route.digest
+	$(layout_stage)
+
+$(GATED)/final.digest: $(GATED)/route.odb $(GATED_FLOW)/finish.tcl flow/scenes.tcl $(GATED_COMMON) FORCE
+	$(digest)
+
+$(GATED)/final.odb: STAGE := finish
+$(GATED)/final.odb: $(GATED)/final.digest
+	$(layout_stage)
+
+# The top's GDS takes each tile's from the spares tile's own GDS.
+$(GATED)/final.gds: $(GATED)/final.odb flow/egid/gds.py $(BUILD)/klayout.lyt $(SPARES_TILE)/final.gds
+	@echo "== egid_x28_gated gds"
+	klayout -zz -r flow/egid/gds.py -rd tech=$(BUILD)/klayout.lyt -rd lefs="$(egid_x28_spares_LEF_FILES)" \
+	  -rd layout_def=$(@D)/final.def -rd cells="$(X28_GDS_FILES)" -rd blocks="$(SPARES_TILE)/final.gds" \
+	  -rd empty="$(MACRO_NAMES)" -rd top=egid -rd out=$@ 2>&1 | tee $(@D)/gds.log
+
+.PHONY: egid_x28_gated-gates egid_x28_gated-route egid_x28_gated-final egid_x28_gated-gds
+egid_x28_gated-gates: $(GATED)/gates.odb
+egid_x28_gated-route: $(GATED)/route.odb
+egid_x28_gated-final: $(GATED)/final.odb
+egid_x28_gated-gds: $(GATED)/final.gds
+
+# the whole sign-off of the 1.5 top, which reads the spares tile's run
+.PHONY: egid_x28_gated-signoff
+egid_x28_gated-signoff: $(GATED)/final.gds $(GATED)/synth.v $(SPARES_TILE_VIEW_FILES)
+	signoff run signoff/egid_x28_gated.toml --out $(BUILD)/signoff/egid_x28_gated -j 4 $(SIGNOFF_OPTIONS)
+
+# memory paths before and after the change, for the ECO's record
+define gated_memory_paths
+$(GATED)/memory_paths_$(1).txt: $(2) $(GATED_FLOW)/memory_paths.tcl $(GATED_COMMON)
+	@echo "== egid_x28_gated memory paths on $(2)"
+	env LEVEL=egid_x28_gated LEVEL_BUILD=$(GATED) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  LEF_FILES="$(egid_x28_spares_LEF_FILES)" LIB_FILES="$(egid_x28_spares_LIB_FILES)" \
+	  FAST_LIB_FILES="$(egid_x28_spares_FAST_LIB_FILES)" DONT_USE="$(DONT_USE)" TIMING_HOOK=$(PNR_TIMING_HOOK) \
+	  STAGE_HOOK=$(PNR_STAGE_HOOK) DB=$(2) OUT=$$@ \
+	  $(PNR) $(GATED_FLOW)/memory_paths.tcl > $(GATED)/memory_paths_$(1).log 2>&1 || { tail -n 5 $(GATED)/memory_paths_$(1).log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call gated_memory_paths,1_4,$(SCORES)/final.odb))
+$(eval $(call gated_memory_paths,1_5,$(GATED)/final.odb))
+
+.PHONY: egid_x28_gated-memory-paths
+egid_x28_gated-memory-paths: $(GATED)/memory_paths_1_4.txt $(GATED)/memory_paths_1_5.txt

@@ -1,0 +1,169 @@
+# Release 1.5: the 1.4 top with a clock gate in front of each memory
+# clock pin, added as an ECO on its routed database, with the spares tile
+# as its hardened block. Equivalence compares the gated netlist with the
+# 1.5 RTL synthesized with the grade's settings.
+include = ["signoff/egid_x28_gated.limits.toml", "signoff/egid_bumps.toml"]
+design = "designs/egid_x28_gated.json"
+
+[files]
+synth = "build/egid_x28_gated/synth.v"
+def = "build/egid_x28_gated/final.def"
+gds = "build/egid_x28_gated/final.gds"
+
+# A drop-in for the 1.4 top: every 1.4 cell keeps its place, the ports,
+# pin shapes, pin order and outline stay, and the clock tree keeps its
+# cells, places and sinks, except where the gates stand. Each memory clock
+# pin now hangs on its gate, whose clock input is on the stage above the
+# leaf driver that it replaced; the leaf drivers are removed, and the
+# stages above are resized to carry the gates. Those drivers are listed in
+# signoff/egid_x28_gated_changed_drivers.txt, which the ECO writes and make
+# holds to its record (egid_x28_gated-drivers-check). Base layers, netlist
+# and logic cannot hold, since cells are added.
+[frozen]
+start = "build/egid_x28_scores/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["clock_memory_u_cluster_buf", "clock_memory_u_track_bank_0", "clock_memory_u_track_bank_1", "clock_memory_u_track_bank_2", "clock_memory_u_track_bank_3", "clock_memory_u_track_bank_4", "clock_memory_u_track_bank_5", "clock_memory_u_track_bank_6", "clock_memory_u_track_bank_7", "clock_memory_u_tree_mem", "clkbuf_1_3__f_clock_column_0_2_net", "clkbuf_1_0__f_clock_column_0_2_net", "clkbuf_1_1__f_clock_column_1_1_net", "clkbuf_1_2__f_clock_column_2_1_net", "clkbuf_1_3__f_clock_column_3_2_net", "clkbuf_1_2__f_clock_column_0_2_net", "clkbuf_1_2__f_clock_column_1_1_net", "clkbuf_1_3__f_clock_column_2_1_net", "u_*.u_*icg.u_cell", "u_*.u_macro"]
+reason = "the memories' clock pins move from their leaf drivers to the new clock gates; the leaf drivers are removed and the drivers of the stages above resized, as the generated list signoff/egid_x28_gated_changed_drivers.txt names"
+
+# The ECO's own targets: 19 gates and no repair cell (none was needed),
+# no cell moved, and only the drivers of the generated list removed (10)
+# or resized (8).
+[[goal]]
+figure = "cells_added"
+max = 19
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 10
+
+[[goal]]
+figure = "cells_resized"
+max = 8
+
+# The change routes 48 nets of its own: the stages above, the gated clocks,
+# the enables and the test_mode nets. More than twice that would mean that
+# the router moved unrelated wires.
+[[goal]]
+figure = "nets_rerouted"
+max = 96
+
+[[mode]]
+name = "func"
+sdc = ["constraints/egid_x28_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/egid_x28_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "egid_tile"
+lef = "build/egid_tile_x28_spares/views/egid_tile.lef"
+gds = "build/egid_tile_x28_spares/final.gds"
+lib = { slow = "build/egid_tile_x28_spares/views/egid_tile_SS.lib", typical = "build/egid_tile_x28_spares/views/egid_tile_TT.lib", fast = "build/egid_tile_x28_spares/views/egid_tile_FF.lib" }
+# the spares tile's own sign-off run
+report = "build/signoff/egid_tile_x28_spares/report.json"
+
+# The bench with the clock gate checker bound into the memory wrappers and
+# the memories, from eco/gated/. The locked bench cannot see a gate whose
+# enable is stuck, so the checker stands beside it; an extra bench does not
+# count at a release.
+[[extra_bench]]
+top = "egid_tb"
+files = ["build/egid_x28_gated/source/tb/egid_tb.sv", "eco/gated/clock_gate_check.sv"]
+plusargs = [
+  "+test=workload +case=build/egid_x28_gated/source/tests/cases/top_workload.txt",
+  "+test=backtoback +case=build/egid_x28_gated/source/tests/cases/top_backtoback.txt",
+  "+test=reset +case=build/egid_x28_gated/source/tests/cases/top_reset.txt",
+  "+test=config +case=build/egid_x28_gated/source/tests/cases/top_config.txt",
+  "+test=framing +case=build/egid_x28_gated/source/tests/cases/top_framing.txt",
+  "+test=ties +case=build/egid_x28_gated/source/tests/cases/top_ties.txt",
+  "+test=notloaded +case=build/egid_x28_gated/source/tests/cases/top_notloaded.txt",
+  "+test=stall +case=build/egid_x28_gated/source/tests/cases/top_config.txt +seed=2",
+  "+test=directed +case=build/egid_x28_gated/source/tests/cases/top_directed.txt",
+  "+test=floor_off +case=build/egid_x28_gated/source/tests/cases/top_floor_off.txt +stall=30 +seed=1 +nopace",
+  "+test=floor +case=build/egid_x28_gated/source/tests/cases/top_floor.txt +stall=30 +seed=3 +overlap",
+  "+test=floor_reset +case=build/egid_x28_gated/source/tests/cases/top_floor_reset.txt +cut +seed=4"
+]
+
+[[inserted]]
+hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched into sixteen chains after the floorplan"
+
+# Drivers and loads of every port. The locked budgets above bind the
+# functional mode; the shift mode keeps the same budgets on the functional
+# ports, and the scan ports take half the shift period (the specification,
+# section Test). In the functional mode scan_in reaches no register, and
+# scan_out is held to 100 ps outside the block, the share of a test pin's
+# multiplexer at the chip's edge, since no neighbor samples it at speed.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "clu_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "cand_*"
+modes = ["shift"]
+output_ns = [0.0, 0.43]
+
+[[timing.port]]
+name = "pass_*"
+modes = ["shift"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# At 16 trees the sum of sixteen signed 8-bit leaves lies in -2048 to 2032,
+# so the 12-bit clamp, which the specification keeps for any tree count,
+# never acts.
+[[coverage.exclude]]
+module = "egid_tile_score_sum"
+text = ["if (total > SCORE_MAX) begin", "end else if (total < SCORE_MIN) begin"]
+reason = "the score clamp cannot act at NUM_TREES = 16: sixteen 8-bit leaves sum to -2048 .. 2032"
+
+# The asynchronous reset enters the two-stage synchronizer of u_reset.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous and enters the two-stage synchronizer u_reset.u_sync"
