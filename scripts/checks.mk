@@ -91,5 +91,9 @@ signoff:
 	$(MAKE) release-1.2-check
 	$(MAKE) egid_x28_scores-gds
 	$(MAKE) release-1.3-check
-	$(MAKE) -j 4 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-signoff egid_x28_scores-signoff
+	$(MAKE) release-1.4-check
+	$(MAKE) egid_x28_gated-gds egid_x28_gated-synth
+	$(MAKE) -j 5 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-signoff egid_x28_scores-signoff \
+	  egid_x28_gated-signoff
 	$(MAKE) -j 4 -O egid_x28-checks egid_tile_x28_spares-checks egid_x28_spares-checks egid_x28_scores-checks
+	$(MAKE) egid_x28_gated-checks

@@ -66,7 +66,7 @@ group_died() {
 
 # prelude: the libraries, cell models and KLayout technology of every level,
 # the patched 1.1 sources, which the ECO's checks and the grade's top read,
-# and the patched 1.4 sources
+# and the patched 1.4 and 1.5 sources
 cat >"$log_dir/inputs.mk" <<'EOF'
 .PHONY: ci-inputs
 ci-inputs: $(foreach corner,SS TT FF,$(call x28_view_libs,$(corner))) \
@@ -75,6 +75,7 @@ EOF
 check shared_inputs make -j "$THREADS" -f Makefile -f "$log_dir/inputs.mk" ci-inputs
 check floor_source make egid_floor-source
 check scores_source make egid_x28_scores-source
+check gated_source make egid_x28_gated-source
 
 # Should the prelude fail, the groups run one after another, since they
 # might then make the same targets.
@@ -96,6 +97,8 @@ function_1_0() {
 # Release 1.1's patched model and cases, and the function checks of 1.1,
 # of the grade, which reads 1.1's patched RTL for its top, and of the
 # spares levels, then release 1.4's model, cases, function checks and
+# four-state reset check, and release 1.5's function checks, its bench runs
+# with the clock gate checker, the checker's runs on broken gates and its
 # four-state reset check. The mutants come last, to run mostly after those
 # of the 1.0 group.
 function_1_1() {
@@ -113,6 +116,11 @@ function_1_1() {
   check signoff_x28_scores_function signoff run signoff/egid_x28_scores.toml --only lock,design,bench \
     --out build/ci/signoff_x28_scores_function
   check scores_xcheck make egid_x28_scores-xcheck-rtl
+  check signoff_x28_gated_function signoff run signoff/egid_x28_gated.toml --only lock,design,bench \
+    --out build/ci/signoff_x28_gated_function
+  check gated_bench_rtl make egid_x28_gated-bench-rtl
+  check gated_checker_fails make egid_x28_gated-checker-fails
+  check gated_xcheck make egid_x28_gated-xcheck-rtl
   check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
 }
 

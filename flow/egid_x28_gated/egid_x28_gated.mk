@@ -119,3 +119,11 @@ $(eval $(call gated_memory_paths,1_5,$(GATED)/final.odb))
 
 .PHONY: egid_x28_gated-memory-paths
 egid_x28_gated-memory-paths: $(GATED)/memory_paths_1_4.txt $(GATED)/memory_paths_1_5.txt
+
+# The ECO reads the routed 1.4 top, and 1.5 must stay a drop-in for the
+# released 1.4, so the rebuilt 1.4 DEF must equal, byte for byte, that of
+# the 1.4 release run, whose digest runs/release_1_4_def.sha256 keeps.
+.PHONY: release-1.4-check
+release-1.4-check: $(SCORES)/final.odb runs/release_1_4_def.sha256
+	@echo "== routed 1.4 DEF against the 1.4 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_4_def.sha256
