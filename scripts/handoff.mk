@@ -17,14 +17,17 @@ HANDOFF_1_1_LEVELS := egid_tile egid
 HANDOFF_X28_LEVELS := egid_tile_x28 egid_x28
 HANDOFF_SPARES_LEVELS := egid_tile_x28_spares egid_x28_spares
 HANDOFF_SCORES_LEVELS := egid_x28_scores
-HANDOFF_LEVELS := $(HANDOFF_1_1_LEVELS) $(HANDOFF_X28_LEVELS) $(HANDOFF_SPARES_LEVELS) $(HANDOFF_SCORES_LEVELS)
+HANDOFF_GATED_LEVELS := egid_x28_gated
+HANDOFF_LEVELS := $(HANDOFF_1_1_LEVELS) $(HANDOFF_X28_LEVELS) $(HANDOFF_SPARES_LEVELS) $(HANDOFF_SCORES_LEVELS) \
+  $(HANDOFF_GATED_LEVELS)
 HANDOFF_TILES := egid_tile egid_tile_x28 egid_tile_x28_spares
-HANDOFF_TOPS := egid egid_x28 egid_x28_spares egid_x28_scores
-HANDOFF_SUMS := SHA256SUMS SHA256SUMS_x28 SHA256SUMS_spares SHA256SUMS_scores
+HANDOFF_TOPS := egid egid_x28 egid_x28_spares egid_x28_scores egid_x28_gated
+HANDOFF_SUMS := SHA256SUMS SHA256SUMS_x28 SHA256SUMS_spares SHA256SUMS_scores SHA256SUMS_gated
 SHA256SUMS_LEVELS := $(HANDOFF_1_1_LEVELS)
 SHA256SUMS_x28_LEVELS := $(HANDOFF_X28_LEVELS)
 SHA256SUMS_spares_LEVELS := $(HANDOFF_SPARES_LEVELS)
 SHA256SUMS_scores_LEVELS := $(HANDOFF_SCORES_LEVELS)
+SHA256SUMS_gated_LEVELS := $(HANDOFF_GATED_LEVELS)
 
 # The grade's make rules are read after this file, so a prerequisite that
 # names its libraries, views or module is expanded a second time, once
@@ -44,12 +47,14 @@ egid_x28_FROM := egid_x28
 egid_tile_x28_spares_FROM := egid_tile_x28_spares
 egid_x28_spares_FROM := egid_x28_spares
 egid_x28_scores_FROM := egid_x28_scores
+egid_x28_gated_FROM := egid_x28_gated
 
 # A spares level keeps the constraints of the grade level that it starts
 # from.
 egid_tile_x28_spares_SDC_LEVEL := egid_tile_x28
 egid_x28_spares_SDC_LEVEL := egid_x28
 egid_x28_scores_SDC_LEVEL := egid_x28
+egid_x28_gated_SDC_LEVEL := egid_x28
 handoff_sdc_level = $(or $($(1)_SDC_LEVEL),$(1))
 
 # Liberty read-back limits, in ps. A model figure that is optimistic against
@@ -69,6 +74,7 @@ egid_x28_HANDOFF_CELLS = $(X28_LIB_FILES)
 egid_tile_x28_spares_HANDOFF_CELLS = $(X28_LIB_FILES)
 egid_x28_spares_HANDOFF_CELLS = $(X28_LIB_FILES)
 egid_x28_scores_HANDOFF_CELLS = $(X28_LIB_FILES)
+egid_x28_gated_HANDOFF_CELLS = $(X28_LIB_FILES)
 handoff_cell_libs = $(subst _SS_,_$(2)_,$($(1)_HANDOFF_CELLS))
 
 # What each level's views read beside its own: the top reads its tile's
@@ -80,6 +86,7 @@ egid_x28_HANDOFF_LEFS = $(X28_LEF_FILES) $(HANDOFF)/egid_tile_x28/egid_tile_x28.
 egid_tile_x28_spares_HANDOFF_LEFS = $(X28_LEF_FILES)
 egid_x28_spares_HANDOFF_LEFS = $(X28_LEF_FILES) $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares.lef $(MACRO_LEFS)
 egid_x28_scores_HANDOFF_LEFS = $(egid_x28_spares_HANDOFF_LEFS)
+egid_x28_gated_HANDOFF_LEFS = $(egid_x28_spares_HANDOFF_LEFS)
 egid_tile_HANDOFF_LIBS :=
 egid_HANDOFF_LIBS = $(HANDOFF)/egid_tile/egid_tile_$(1).lib $(MACRO_LIBS)
 egid_tile_x28_HANDOFF_LIBS :=
@@ -87,6 +94,7 @@ egid_x28_HANDOFF_LIBS = $(HANDOFF)/egid_tile_x28/egid_tile_x28_$(1).lib $(MACRO_
 egid_tile_x28_spares_HANDOFF_LIBS :=
 egid_x28_spares_HANDOFF_LIBS = $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_$(1).lib $(MACRO_LIBS)
 egid_x28_scores_HANDOFF_LIBS = $(call egid_x28_spares_HANDOFF_LIBS,$(1))
+egid_x28_gated_HANDOFF_LIBS = $(call egid_x28_spares_HANDOFF_LIBS,$(1))
 egid_tile_VIEWS_SDC := $(TILE_VIEWS_SDC)
 egid_VIEWS_SDC := constraints/egid_views.sdc
 egid_tile_x28_VIEWS_SDC = $(X28_TILE_VIEWS_SDC)
@@ -94,6 +102,7 @@ egid_x28_VIEWS_SDC := constraints/egid_x28_views.sdc
 egid_tile_x28_spares_VIEWS_SDC = $(X28_TILE_VIEWS_SDC)
 egid_x28_spares_VIEWS_SDC := constraints/egid_x28_views.sdc
 egid_x28_scores_VIEWS_SDC := constraints/egid_x28_views.sdc
+egid_x28_gated_VIEWS_SDC := constraints/egid_x28_views.sdc
 
 # The tiles' abstract and timing views are those that the tops' sign-off
 # read.
@@ -114,6 +123,7 @@ egid_x28_MODEL_SPEF = $(HANDOFF)/egid_x28/egid_x28_$(1).spef
 egid_tile_x28_spares_MODEL_SPEF = $(SPARES_TILE_VIEWS)/egid_tile_$(1).spef
 egid_x28_spares_MODEL_SPEF = $(HANDOFF)/egid_x28_spares/egid_x28_spares_$(1).spef
 egid_x28_scores_MODEL_SPEF = $(HANDOFF)/egid_x28_scores/egid_x28_scores_$(1).spef
+egid_x28_gated_MODEL_SPEF = $(HANDOFF)/egid_x28_gated/egid_x28_gated_$(1).spef
 
 # The chain lengths that each level's scan stitching used.
 views_chain_lengths = $$(awk '!/^\#/ { print $$3 }' $(1))
@@ -125,6 +135,7 @@ egid_x28_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_x28_FROM)
 egid_tile_x28_spares_CHAIN_LENGTHS = $(call views_chain_lengths,$(SPARES_TILE_CHAINS))
 egid_x28_spares_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
 egid_x28_scores_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
+egid_x28_gated_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
 egid_tile_BLOCK_CHAINS :=
 egid_BLOCK_CHAINS := $(HANDOFF)/egid_tile/egid_tile_scan.txt
 egid_tile_x28_BLOCK_CHAINS :=
@@ -132,6 +143,7 @@ egid_x28_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28/egid_tile_x28_scan.txt
 egid_tile_x28_spares_BLOCK_CHAINS :=
 egid_x28_spares_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_scan.txt
 egid_x28_scores_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_scan.txt
+egid_x28_gated_BLOCK_CHAINS := $(HANDOFF)/egid_tile_x28_spares/egid_tile_x28_spares_scan.txt
 
 # The grade takes the place of release 1.1 with no change at integration,
 # so its abstract pins and outline and its scan chains are held to those of
@@ -141,6 +153,7 @@ egid_x28_REPLACES := egid
 egid_tile_x28_spares_REPLACES := egid_tile
 egid_x28_spares_REPLACES := egid
 egid_x28_scores_REPLACES := egid
+egid_x28_gated_REPLACES := egid
 
 define handoff_level
 # layout and netlist as signed off
@@ -251,6 +264,26 @@ $(HANDOFF_LOGS)/egid_x28_scores/lef_pins_1_3.rpt: $(HANDOFF)/egid_x28_scores/egi
 	  --macro egid --title "egid_x28_scores abstract pins and outline against those of egid_x28_spares" \
 	  --out $@.log
 	mv $@.log $@
+
+# Release 1.5 keeps the 1.4 top's spares, unused by its ECO, so its
+# inventory is 1.4's. Its abstract pins and outline must equal 1.4's as
+# well as 1.1's.
+$(HANDOFF)/egid_x28_gated/egid_x28_gated_spares.txt: $(BUILD)/egid_x28_gated/final.odb
+	@mkdir -p $(@D)
+	cp $(BUILD)/egid_x28_scores/spares.txt $@
+
+egid_x28_gated_HANDOFF_VIEWS += $(HANDOFF)/egid_x28_gated/egid_x28_gated_spares.txt
+
+$(HANDOFF_LOGS)/egid_x28_gated/lef_pins_1_4.rpt: $(HANDOFF)/egid_x28_gated/egid_x28_gated.lef \
+    $(HANDOFF)/egid_x28_scores/egid_x28_scores.lef scripts/compare_lef_pins.py
+	@echo "== egid_x28_gated abstract pins against egid_x28_scores"
+	@mkdir -p $(@D)
+	python3 scripts/compare_lef_pins.py --released $(HANDOFF)/egid_x28_scores/egid_x28_scores.lef --abstract $< \
+	  --macro egid --title "egid_x28_gated abstract pins and outline against those of egid_x28_scores" \
+	  --out $@.log
+	mv $@.log $@
+
+HANDOFF_REPORTS += $(HANDOFF_LOGS)/egid_x28_gated/lef_pins_1_4.rpt
 
 SCORES_GDS_LAYERS := $(HANDOFF)/egid_x28_scores/egid_x28_scores_layers.txt
 SCORES_ALLOWED_LAYERS := M1 V1 M2 V2 M3 V3 M4

@@ -127,3 +127,14 @@ egid_x28_gated-memory-paths: $(GATED)/memory_paths_1_4.txt $(GATED)/memory_paths
 release-1.4-check: $(SCORES)/final.odb runs/release_1_4_def.sha256
 	@echo "== routed 1.4 DEF against the 1.4 release"
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_4_def.sha256
+
+# a picture of the spine with the gates and the resized stage drivers
+$(GATED)/spine.png: $(GATED)/final.odb scripts/gates_picture.py
+	python3 scripts/gates_picture.py --def $(GATED)/final.def --lef $(egid_x28_spares_LEF_FILES) \
+	  --gates $(GATED)/gates.txt --drivers $(GATED)/changed_drivers.txt --rows 84 130 --scale 4 \
+	  --title "egid_x28_gated: the spine with the memory clock gates (red) and resized stage drivers (orange), run gated_eco_1_5" \
+	  --out $(GATED)/spine.svg
+	convert -font DejaVu-Sans $(GATED)/spine.svg $@
+
+.PHONY: egid_x28_gated-picture
+egid_x28_gated-picture: $(GATED)/spine.png
