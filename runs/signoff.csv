@@ -83,6 +83,21 @@ egid_x28,setup_slack_ns,0.058983
 egid_x28,synth_cells,8266
 egid_x28,timed_endpoints,18470
 egid_x28,wire_length_um,285596
+egid_x28_gated,bench_event_cycles,384
+egid_x28_gated,bench_event_latency_cycles,373
+egid_x28_gated,cell_area_um2,2525.31
+egid_x28_gated,core_area_um2,18112.2
+egid_x28_gated,die_area_um2,76315.4
+egid_x28_gated,excepted_endpoints,4
+egid_x28_gated,exceptions,4
+egid_x28_gated,hold_slack_ns,0.012736
+egid_x28_gated,max_delays_ns,0.48
+egid_x28_gated,period_ns,0.891
+egid_x28_gated,power_mw,170.892
+egid_x28_gated,setup_slack_ns,0.058567
+egid_x28_gated,synth_cells,8341
+egid_x28_gated,timed_endpoints,18508
+egid_x28_gated,wire_length_um,286251
 egid_x28_scores,bench_event_cycles,384
 egid_x28_scores,bench_event_latency_cycles,373
 egid_x28_scores,cell_area_um2,2519.25
