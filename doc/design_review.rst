@@ -14,8 +14,11 @@ from that of the release 1.3 change, spare cells in the grade, and rows 31
 to 35 from that of the release 1.4 change, made in metal alone on release
 1.3. That check was made on a first plan of 1.4 with a region mask. Row 31
 replaced the mask with the present function, scores below the floor, and
-rows 32 to 34 carry over to it. Every fix is now part of the specification
-or of the interface document, or, for the grade, its spares and 1.4, of
+rows 32 to 34 carry over to it. Rows 36 to 40 come from the same check of
+the release 1.5 change, a clock gate in front of each memory clock pin made
+as an ECO on the routed 1.4 top, and row 41 is a case found during that
+ECO, handled the same way. Every fix is now part of the specification or
+of the interface document, or, for the grade, its spares, 1.4 and 1.5, of
 their level settings, their sign-off configurations and the integration
 notes.
 
@@ -497,3 +500,100 @@ or check last passed.
        reset in mid-traffic, and an access on each stream in the first
        cycle after it ends
      - passed, run ``signoff_record_1_4`` (bench run ``floor_reset``)
+   * - 36
+     - A gate that adds its delay holds its macro's clock back by 20 to
+       30 ps at SS, more into a 25 fF macro clock pin, and about 10 to
+       15 ps at FF. All 777 memory input pins were hold-buffered in 1.2 and
+       sit near the repair margin, with the top's worst hold at about
+       +11 ps, so a bank's write data bit at +10.8 ps in 1.4 goes to 0 to
+       -5 ps, and its 64 matched bits fail together. The repair of two
+       banks alone needs about 140 buffers, beyond the ECO's goals.
+     - high
+     - Each gate takes the place of the memory's leaf clock buffer, on the
+       stage above it, and is sized with that stage's driver, so that each
+       macro clock pin keeps its 1.4 arrival within 3 ps at SS and FF,
+       midway between early and late. A leaf buffer left without a load is
+       removed, and the stage's driver may be resized.
+     - The ECO's tables of the clock arrival at every macro pin and of the
+       slack of every memory path, before and after, at SS and FF (run
+       ``gated_eco_1_5``), and sign-off checks ``slack`` and ``clocks``
+       (run ``signoff_record_1_5``)
+     - met in the ECO's layout: every macro pin within 2.5 ps, the worst
+       hold into a memory input at FF +6.5 ps against +7.7 ps in 1.4 (run
+       ``gated_eco_1_5``); sign-off passed ``slack`` and ``clocks``, hold
+       +12.7 ps at FF (run ``signoff_record_1_5``)
+   * - 37
+     - A mutant that ties a write gate's enable to 1 clocks the bank in
+       every cycle, exactly as 1.4 did, and a test enable tied low is
+       never seen, because the top's bench never raises ``test_mode``.
+       Every bench run passes, and the bench stays as it was in 1.4.
+     - medium
+     - A checker bound into the wrappers and the macros from
+       ``eco/gated/``, outside the bench's own files, checks at every edge
+       that each macro clock pin pulses exactly when its port's enable or
+       ``test_mode`` is high.
+     - ``make egid_x28_gated-checker-fails`` (the checker fails the
+       workload with a write gate held open and with the tree memory's
+       test enable tied low under a raised ``test_mode``, and passes the
+       intact RTL with ``test_mode`` raised), and the mutant run with the
+       checker bound in
+     - passed, run ``gated_function_1_5``: the checker failed each broken
+       copy as required, and the mutant run with it caught 30 of 30 and 20
+       of 20
+   * - 38
+     - With the read ports enabled in every cycle, as in a run of
+       back-to-back full events, the gating saves 29.0 mW and the top reads
+       191.4 mW, over the 190 mW goal. On the workload run, with one event
+       every 468 cycles, it saves about 34 mW (186.3 mW).
+     - medium
+     - The power figure comes from the same run as 1.4's 220.35 mW, the
+       workload run of the top's bench, and the configuration and the
+       record name it.
+     - Sign-off's power check of ``egid_x28_gated`` against ``power_mw``
+       (at most 190 mW), and the power record with the run named
+     - passed, 170.89 mW on the workload run against 220.35 mW for 1.4
+       (runs ``signoff_record_1_5`` and ``power_1_5``)
+   * - 39
+     - The frozen exception named only the memories' clock pin nets and the
+       gates, so the first resized driver is a changed clock-tree cell that
+       fails the frozen check, while listing every candidate driver in
+       advance fails on exceptions that match nothing.
+     - low
+     - The ECO writes each clock driver that it removed or resized into a
+       generated list, ``signoff/egid_x28_gated_changed_drivers.txt``,
+       which make holds to the ECO's record, and the exception and the
+       goals follow that list. The other sinks of a changed stage, spare
+       flip-flops included, are timed again.
+     - ``make egid_x28_gated-drivers-check``, and sign-off check ``frozen``
+       of ``egid_x28_gated``
+     - the list names 10 removed and 8 resized drivers, each one excepted
+       (run ``gated_eco_1_5``); sign-off's ``frozen`` passed with that
+       exception (run ``signoff_record_1_5``)
+   * - 40
+     - The plan said that no other module changes, but the wrappers gain a
+       ``test_mode`` port that the top must drive. Left open, the
+       synthesized reference ties the gates' test enable to 0 while the
+       ECO's netlist ties it to ``test_mode``, and equivalence fails on all
+       19 gates.
+     - low
+     - The patch (``eco/gated/rtl.patch``) wires ``test_mode`` from the top
+       to all ten wrapper instances.
+     - Sign-off's equivalence check of ``egid_x28_gated``
+     - passed, run ``signoff_record_1_5``
+   * - 41
+     - The kit's clock gates have clock pins of 2.13 fF, and the DC cells
+       up to 5.75 fF, and two of them take the place of one leaf buffer
+       with an input of 1.16 to 2.26 fF, so they load the stage above by
+       two to five times the removed buffer's input. In a first layout,
+       holding the arrivals at the macro pins alone moved up to 1,585
+       other registers by 4 to 16 ps.
+     - high
+     - The gates and the driver of their stage are sized together, against
+       the macro pins and the stage's other sinks, and the driver may take
+       a stronger cell in its place where fillers stand beside it.
+     - The table of clock arrivals at the macro pins and at the other sinks
+       of each stage, before and after, in run ``gated_eco_1_5``
+     - met for 52 of the 54 other sinks (within 5 ps) and every macro pin,
+       run ``gated_eco_1_5``. Two leaf buffers of the stage above bank 0
+       arrive 5.6 and 5.7 ps early at SS, because that driver cannot grow
+       (the integration notes, section Known weaknesses)

@@ -1016,6 +1016,100 @@ of the top used or free, and gives a used spare's pins with their nets. Two
 are used, the AO22 and the buffer of group 18 (``spare_g18_ao22_0`` and
 ``spare_g18_buf_0``), and the other 358 are free.
 
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4 with a clock gate in front of each clock pin of
+the ten memories, so that a memory port is clocked only in the cycles in
+which it is used, to save power (the specification, section Power, gives
+the estimate and the goal). Its level is ``egid_x28_gated``, a top of the
+grade at 891 ps (1.122 GHz) whose hardened block is the 1.3 spares tile
+``egid_tile_x28_spares``, unchanged. The modules, the clock, the modes and
+the ports keep their 1.1 names. Sections `Release 1.2`_, `Release 1.3`_
+and `Release 1.4`_ hold for it unless this section says otherwise.
+
+Release 1.5 is a drop-in for 1.4 and for 1.1. The ports, the abstract's
+pins, the pin order and the outline are those of 1.4, and the sixteen scan
+chains keep their 1.1 lengths and inversion. The function at the ports,
+the latency and the throughput are those of 1.4, so your images and the
+software that reads the candidates need no change.
+
+Memory clocks of 1.5
+~~~~~~~~~~~~~~~~~~~~
+
+The read and write clocks of the eight track banks and of the cluster
+buffer are gated by their read and write enables, and the tree memory's
+clock by its chip enable, 19 gates in all. A memory whose enable is low
+keeps its read word and its contents, so the gates cannot be seen at the
+ports. ``test_mode`` holds every gate open, as it does the tile's gates.
+Each gate stands where the memory's leaf clock buffer stood in 1.4, on the
+stage above it, and keeps the macro pin's clock arrival within 3 ps of
+1.4's at SS and FF. The specification (sections Memories and Memory clock
+gates) gives the gates and the stages.
+
+Test of 1.5
+~~~~~~~~~~~
+
+The memories' clocks now pass clock gates whose test enable is
+``test_mode``. In shift and capture ``test_mode`` is high, so the gates are
+open and the memories are clocked in every cycle, as in 1.4. The netlist
+around the memories' clocks changes all the same, so generate the chip's
+scan patterns again from the 1.5 netlist, with the gates (the kit's ICG
+cells) in your ATPG models. Release 1.5 adds no register, and the chains,
+their 1.1 lengths and their inversion are unchanged, so your shift tests
+stay as they are.
+
+The note on the kit's clock gates in section `Constraints`_ applies to the
+memories' gates as well. A timer that keeps the condition on the gates'
+falling arc passes no clock edge to the memories in the shift mode.
+
+Masks of 1.5
+~~~~~~~~~~~~
+
+Cells are added, so every mask changes, and 1.5 is a full-mask revision
+even though it is a drop-in at integration. The ECO on the routed 1.4 top
+adds the 19 clock gates, removes the memories' 10 leaf clock buffers and
+resizes the drivers of the 8 stages above them. The removed and resized
+drivers are named in the generated list
+``signoff/egid_x28_gated_changed_drivers.txt``. The ECO also removes 71
+fillers where the gates stand and beside the drivers that grew, fills the
+rows again, and routes 48 nets again: the stages above the gates, the
+gated clocks, the enables and the ``test_mode`` nets. No 1.4 cell moves
+(run ``gated_eco_1_5``).
+
+Drop-in for 1.4 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Same as release 1.4
+     - Held by
+   * - Both outlines, and every signal pin at its layer, shape, place and
+       order, with the M9 supply straps, so the abstract's pins equal
+       1.4's and 1.1's
+     - Sign-off check ``frozen`` (ports, pins, pin order, outline) against
+       the routed 1.4 top
+   * - Every 1.4 cell in its place, and the clock tree, except the gates,
+       the memories' clock nets and the drivers of the generated list,
+       which are removed or resized
+     - Sign-off check ``frozen`` (placement, clock tree) with those
+       excepted, ``make egid_x28_gated-drivers-check`` and ``make
+       egid_x28_gated-fillers-check``
+   * - Sixteen scan chains, each with its 1.1 ports, length and inversion
+     - ``make egid_x28_gated-scan-shift``
+   * - Mean clock arrival at the port registers within 5 ps of 363.6, 275.1
+       and 224.7 ps at SS, TT and FF, output hold slack at FF at least
+       +47.5 ps, and the taps within 20 ps of each other
+     - ``make egid_x28_gated-clock-latency``
+   * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
+     - Sign-off checks of the port budgets
+
+Treat ``clk`` as for 1.4, as a sink with the insertion delays of section
+`Clock`_ at every corner. The figures that 1.5 reads against these
+requirements are in its sign-off record (run ``signoff_record_1_5``).
+
 Known weaknesses
 ----------------
 
@@ -1127,3 +1221,27 @@ Spares and metal-only changes
 - The cut of a moved pin's branch reads the DEF's routing statements of
   the forms that the router writes, and stops with an error on any other
   (run ``scores_eco_1_4``).
+
+Release 1.5
+~~~~~~~~~~~
+
+- Two leaf buffers of the stage above bank 0
+  (``clkbuf_leaf_1_clock_column_0_2_net`` and
+  ``clkbuf_leaf_2_clock_column_0_2_net``) arrive 5.6 and 5.7 ps earlier at
+  SS than in 1.4, midway between early and late. The sizing aims at 5 ps
+  for the other sinks of a stage, but that stage's driver stands between
+  hold buffers and cannot take a stronger cell, so it changed flavour
+  only. The registers behind the two leaves are timed again by sign-off
+  (run ``gated_eco_1_5``).
+- The kit's DC clock gates have clock pins of 5.75 fF against a buffer's
+  2.26 fF, so the drivers of the eight stages above the gates were resized
+  together with the gates to keep the arrivals of the stages' other sinks.
+  The other 52 sinks of those stages arrive within 4.5 ps of 1.4 (run
+  ``gated_eco_1_5``, and the specification, section Memory clock gates).
+- The clock gate checker runs as an extra bench, which sign-off does not
+  count at a release, and it binds by the module names of the macros and
+  the wrappers (run ``gated_function_1_5``).
+- The top's bench, which 1.5 keeps as it was in 1.4, never raises
+  ``test_mode``, so a fault of a gate's test enable is seen only by the
+  project's negative runs (``make egid_x28_gated-checker-fails``, run
+  ``gated_function_1_5``).

@@ -28,6 +28,12 @@ carries (see `Best track and candidate word`_). It was made in the metal
 layers alone on the routed top of release 1.3, with two of its spare cells
 (see `Spares`_).
 
+Release 1.5 puts a clock gate in front of each clock pin of the ten
+memories, so that a memory port is clocked only in the cycles in which it
+is used (see `Memories`_, `Memory clock gates`_ and `Power`_). It changes
+nothing at the ports, and it was made as an ECO on the routed top of
+release 1.4.
+
 Streams and words
 -----------------
 
@@ -551,6 +557,39 @@ in R0 (pins west) or MY (pins east). Every macro keeps at least 14 um of
 standard-cell rows on its pin side, because shorter rows beside a macro get no
 tap cells, and its inputs need about 50 ps of hold buffering at every corner.
 
+Each macro sits behind a wrapper (``egid_track_bank``, ``egid_cluster_buf``
+and ``egid_tree_mem``). From release 1.5 each wrapper also takes
+``test_mode`` and puts one clock gate (``egid_icg``) in front of each clock
+pin of its macro. That makes two gates in each of the eight banks and in
+the cluster buffer, and one in the tree memory, 19 in all:
+
+====================  =========  ===============  ====================================
+wrapper               macro pin  gate             enable
+====================  =========  ===============  ====================================
+``egid_track_bank``   ``rclk``   ``u_read_icg``   read enable (``ren_in``)
+``egid_track_bank``   ``wclk``   ``u_write_icg``  write enable (``wen_in``)
+``egid_cluster_buf``  ``rclk``   ``u_read_icg``   read enable (``ren_in``)
+``egid_cluster_buf``  ``wclk``   ``u_write_icg``  write enable (``wen_in``)
+``egid_tree_mem``     ``clk``    ``u_icg``        chip enable, write or read
+                                                  (``ce_in``)
+====================  =========  ===============  ====================================
+
+Each gate's enable is the net that drives its macro's own enable pin, which
+already meets the macro's setup at the same edge. ``test_mode`` holds every
+gate open, as it does the tile's gates, and the top wires it to all ten
+wrappers. No register is added, so the scan chains keep their lengths.
+
+The function at the ports is that of release 1.4. A register file holds its
+read word while ``ren_in`` is low and writes nothing while ``wen_in`` is
+low, and the tree memory does nothing at an edge while ``ce_in`` is low, so
+a clock stopped in those cycles changes no port. The gates are therefore
+invisible at the ports, and the top's bench cannot tell a gate stuck open,
+or a test enable tied low, from a working one (egid design review, row 37). A
+checker, ``eco/gated/clock_gate_check.sv``, is bound into the wrappers and
+the macros for that reason. At every edge it checks that each macro clock
+pin pulses once when the gate's latch took its enable or ``test_mode``
+high, and stays low otherwise.
+
 Spine zones
 ~~~~~~~~~~~
 
@@ -623,7 +662,8 @@ tile's ``clk`` pin sits at the middle of its pin edge and is fed by its own
 branch, shorter than the branch to the column's spine registers by the tile's
 insertion delay, so that the tile's registers see the edge together with the
 spine's. Where that delay exceeds the column's local tree, the tile's branch
-leaves before the tap. Both clock pins of a register file take ``clk``. Flat
+leaves before the tap. Both clock pins of a register file take ``clk``,
+from release 1.5 through a clock gate each (see `Memory clock gates`_). Flat
 timing over both levels checks the result at SS and FF, and the project's
 clock latency and skew script reports each tap and each tile.
 
@@ -632,6 +672,75 @@ top's own register tree, chosen so that their latency matches that of the
 candidate registers. They never hang on a tile's branch. Tile 3's branch
 passes near the candidate logic and arrives about 145 ps before the top's
 registers, because the tile's own tree follows it.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Up to release 1.4 the clock pins of each memory hang on a leaf buffer of
+their own (``clock_memory_u_track_bank_0`` and so on), which drives that
+memory's pins alone from a stage of its column's tree. From release 1.5 the
+memory's gates stand in that buffer's place. Each gate's clock input is on
+the stage above, its gated clock drives the macro pin, its enable takes the
+port's enable net and its test enable the nearest ``test_mode`` net. The
+ten leaf buffers are removed. A gate that simply followed its leaf buffer
+would delay the macro's clock by 20 to 30 ps at SS, and the memories'
+inputs, which were hold-buffered in release 1.2 and end near the repair
+margin, would fail hold at FF (egid design review, row 36).
+
+Each gate is therefore sized so that its macro pin keeps its 1.4 clock
+arrival within 3 ps at SS and at FF, taken midway between the early and the
+late arrival. The stage above also drives leaf buffers of the register
+tree. Their arrival is held to 5 ps, the window of the drop-in check at the
+port registers, and the registers behind them are timed again by sign-off.
+The kit's clock gates have clock pins of 2.13 fF, or 5.75 fF for the DC
+cells, against the 1.16 to 2.26 fF of the leaf buffer that they replace,
+and a register file has two gates where it had one buffer. A stage above
+therefore carries two to five times its former load toward the memory, and
+holding the macro pins alone moved up to 1,585 other registers by 4 to
+16 ps in a first layout (egid design review, row 41). The gates and the
+driver of their stage are sized together. A gate may take any of the kit's
+ICG cells in LVT, SLVT or RVT. The driver may take another flavour of its
+cell, or any of BUFx10 to BUFx24 in its place, keeping its origin, where
+fillers stand beside it. Sizing runs on wires estimated after placement and
+again on the routed wires, the second time only among cells of the same
+footprint and pins, so that the routes stay.
+
+Each gate stands on the free sites nearest its macro pin, 1.8 to 6.1 um
+from it, where fillers stood. In shift and capture ``test_mode`` is high, so
+every gate passes the clock and the memories are clocked in every cycle, as
+in 1.4.
+
+The table gives each stage above the gates, with its driver's cell and the
+largest change of arrival from 1.4 at its macro pins and at its other
+sinks, midway between early and late (run ``gated_eco_1_5``).
+
+======================  ======================================  =====  ============  ============  ===========  ============
+memories                stage driver                            other  cell in 1.4   cell in 1.5   macro pins,  other sinks,
+                                                                sinks                              SS, FF (ps)  SS, FF (ps)
+======================  ======================================  =====  ============  ============  ===========  ============
+``u_cluster_buf``       ``clkbuf_1_3__f_clock_column_0_2_net``  4      BUFx12f, RVT  BUFx10, LVT   -0.9, +0.6   -1.7, +0.9
+bank 0                  ``clkbuf_1_0__f_clock_column_0_2_net``  3      BUFx10, RVT   BUFx10, LVT   +1.9, -0.6   -5.7, +1.1
+bank 4                  ``clkbuf_1_2__f_clock_column_0_2_net``  2      BUFx16f, RVT  BUFx12f, RVT  -0.6, -1.6   -1.2, -1.7
+bank 1                  ``clkbuf_1_1__f_clock_column_1_1_net``  11     BUFx24, RVT   BUFx10, LVT   -1.8, -1.9   -2.5, -2.2
+bank 5, ``u_tree_mem``  ``clkbuf_1_2__f_clock_column_1_1_net``  10     BUFx24, RVT   BUFx12, LVT   -1.2, -0.3   +1.9, +2.2
+bank 2                  ``clkbuf_1_2__f_clock_column_2_1_net``  14     BUFx16f, RVT  BUFx12f, RVT  +1.5, +0.7   +3.8, +1.1
+bank 6                  ``clkbuf_1_3__f_clock_column_2_1_net``  6      BUFx10, RVT   BUFx16f, RVT  +0.9, -1.1   -0.7, +1.9
+banks 3 and 7           ``clkbuf_1_3__f_clock_column_3_2_net``  4      BUFx12f, RVT  BUFx12, SLVT  +2.5, +2.0   -1.6, +4.5
+======================  ======================================  =====  ============  ============  ===========  ============
+
+Every macro pin keeps its arrival within 2.5 ps. Of the 54 other sinks, 52
+stay within 5 ps. The two others are leaf buffers of the stage above bank 0
+(``clkbuf_leaf_1_clock_column_0_2_net`` and
+``clkbuf_leaf_2_clock_column_0_2_net``), which arrive 5.6 and 5.7 ps
+earlier at SS than in 1.4. That stage's driver stands between hold
+buffers and cannot take a stronger cell, so it changes flavour only. The
+gates took ICGx4 and ICGx5 in SLVT, ICGx4DC and ICGx5p33DC in LVT and
+ICGx8DC in RVT. On the layout tool's timing the worst hold into a memory
+input at FF moves from +7.7 to +6.5 ps (bank 0's address and data), and the
+enables reach their gates with at least +67.9 ps of setup at SS and
++118.0 ps of hold at FF (run ``gated_eco_1_5``). The removed and resized
+drivers stand in ``signoff/egid_x28_gated_changed_drivers.txt``, which the
+ECO writes and ``make egid_x28_gated-drivers-check`` holds to its record.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -745,6 +854,45 @@ macros, 2.7 times the 32 mW above, and meets its share with that load.
 The node and setting registers of a tile change only during a load, so their
 clocks are gated by load word and stay still while pairs flow. Clock gates are
 ICG cells behind ``egid_icg``.
+
+From release 1.5 the memories' clocks are gated as well. At 891 ps each
+memory clock pin draws 3.02 mW from its 1.345 pJ an edge, and in 1.4 all 19
+pins toggle in every cycle, 57.4 mW, whether their port is used or not.
+Sign-off reads the 1.4 top at 220.35 mW on the workload run (run
+``signoff_record_1_4``): 110.37 mW in the eight tiles, 93.19 mW in the ten
+memories and 16.79 mW in the top's own cells (run ``grade_power``). Of the
+memories' part, 34.54 mW is the access power that the limits assume
+(``power.macro_mw``, a fixed figure for each memory), and almost all of the
+rest is clock-pin energy. In a 468-cycle event each port is used in at most
+these cycles:
+
+===========================  ====  ======================================
+clock pin                    pins  cycles in use, of 468
+===========================  ====  ======================================
+bank write clock             8     16
+bank read clock              8     384
+cluster buffer write clock   1     one for each cluster word
+cluster buffer read clock    1     384
+tree memory clock            1     only during a load
+===========================  ====  ======================================
+
+Gating each pin by its own port's enable saves at least 33.6 mW with every
+read port taken at its largest use. The estimate for the 1.5 top is
+therefore about 186.7 mW on the workload run, against 220.35 mW for 1.4.
+It rests on the memories' typical Liberty view, like every figure of their
+power. The goal is at most 190 mW (``power_mw`` in
+``signoff/egid_x28_gated.limits.toml``), 13.8% below 1.4, with the tile,
+the workload, the bench and the function unchanged.
+
+The figure depends on the run that gives the activity. With back-to-back
+full events the read ports are in use in every cycle, and the gating saves
+only about 29 mW, which would leave the top above 190 mW. The power of 1.5
+is therefore taken from the same run as the 220.35 mW of 1.4, the
+workload run of the top's bench with one event every 468 cycles (the design
+review, row 38), and sign-off's power check measures it there against the
+goal. It reads 170.89 mW (run ``power_1_5``): in that run the read ports
+are enabled in 28% of the cycles, not the 82% that the estimate takes, and
+the memories' Liberty power falls from 58.65 to 9.45 mW.
 
 Cells are LVT by default. SLVT is used only on paths that need it and for at
 most 35% of the cells at each level, and RVT where slack allows, to save
