@@ -1245,3 +1245,12 @@ Release 1.5
   ``test_mode``, so a fault of a gate's test enable is seen only by the
   project's negative runs (``make egid_x28_gated-checker-fails``, run
   ``gated_function_1_5``).
+- Sign-off's drc reads 160 of the top's 798 windows. The record's run and
+  a second draw (seed 2) together read 18 of the 19 gates whole; the tree
+  memory's gate lies in part in a window of each and whole in none, and
+  was checked whole only by the detailed router's own rule check in the
+  finish stage (run ``signoff_record_1_5``).
+- The power figure is that of the workload run, on which the read ports
+  are enabled in 28% of the cycles. No run of back-to-back full events was
+  made, in which the read ports would be enabled in most cycles and the
+  saving would be smaller (run ``power_1_5``).

@@ -12,6 +12,8 @@ run named below is recorded under ``runs/``.
 release  levels                      clock   made as                    release run,
                                                                         commit, tag
 =======  ==========================  ======  =========================  ===============
+1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``
+                                             routed 1.4 top
 1.4      ``egid_x28_scores``         891 ps  a metal-only change on     ``release_1_4``,
                                              the routed 1.3 top         ``a43484e``,
                                                                         ``v1.4``
@@ -28,6 +30,54 @@ release  levels                      clock   made as                    release 
                                              frozen RTL                 ``8e9be18``,
                                                                         ``v1.0``
 =======  ==========================  ======  =========================  ===============
+
+Release 1.5
+-----------
+
+Release 1.5 puts a clock gate in front of each of the memories' 19 clock
+pins, each gated by its own port's enable, so that an idle port's clock
+stops and the top's power on the workload run falls from 220.35 to
+170.89 mW (the specification, sections Memories, Clocking and Power). The
+function at the ports is 1.4's. It is made as an ECO on the routed 1.4 top,
+which keeps every 1.4 cell in its place: the gates take the place of the
+memories' ten leaf clock buffers, and eight drivers of the stages above
+are resized (the integration notes, section Release 1.5). The level is
+``egid_x28_gated``, with the RTL change as a patch in ``eco/gated/`` and the
+ECO's stages in ``flow/egid_x28_gated/``. The README, section Release 1.5,
+gives its targets against the measured results.
+
+What changed in 1.5
+~~~~~~~~~~~~~~~~~~~
+
+- A new level, ``egid_x28_gated``, made from the routed 1.4 top by three
+  stages: put the gates in place of the leaf buffers and size them with
+  the stages above, route the touched nets, and finish (run
+  ``gated_eco_1_5``). Its modules, clock, modes and ports keep their 1.1
+  names.
+- Each memory wrapper takes ``test_mode`` and a gate for each macro clock
+  pin, and the top wires ``test_mode`` to the wrappers; no register is
+  added, and sign-off's equivalence check compares the gated netlist with
+  the 1.5 RTL.
+- Each macro clock pin keeps its 1.4 arrival within 2.5 ps at SS and FF,
+  and the worst hold into a memory input at FF goes from +7.7 to +6.5 ps.
+  The ECO writes the drivers that it removed or resized into a generated
+  list, which make holds to its record and sign-off's frozen exception
+  follows.
+- A checker bound into the wrappers and the memories checks that each
+  macro clock pin pulses exactly when its enable or ``test_mode`` is high.
+  It runs as an extra bench beside the locked one, fails on broken gates
+  as required, and lets the mutant run catch all 50 mutants (run
+  ``gated_function_1_5``).
+- ``make signoff`` holds the rebuilt 1.4 DEF to the 1.4 release and signs
+  off the new level, and ``make handoff`` adds its views with 1.4's spare
+  inventory. CI runs its function checks.
+- The README is the block owner's page again, and the history of the
+  releases moved here.
+
+Release run of 1.5
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5 is recorded in run ``release_1_5``.
 
 Release 1.4
 -----------
@@ -73,12 +123,53 @@ What changed in 1.4
   spare inventory with each spare used or free, its abstract pins against
   1.3's, and a layer-by-layer comparison of its GDS with 1.3's.
 
+Targets and results of 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 keeps every target of the grade at 891 ps and of the spares
+(sections Targets and results of 1.2 and of 1.3), and
+adds the change's own. ``scores_eco_1_4`` made its layout and ``signoff_record_1_4``
+signed it off in the working build with ``--record``, and the release run
+(``release_1_4``, commit ``a43484e``, tag ``v1.4``) rebuilt it from a fresh
+clone, byte for byte, and signed it off at the release bars. Every target is
+met. Figures are at SS unless a corner is named.
+
+================================  ==================  =========================  ==========================
+target                            limit               measured                   run
+================================  ==================  =========================  ==========================
+clock, 1.4 top (setup, hold)      891 ps, slack >= 0  +56.0 ps, +14.1 ps (FF)    ``signoff_record_1_4``
+clock, flat over both levels      891 ps, slack >= 0  +51.5 ps, +11.6 ps (FF)    ``scores_eco_1_4``
+metal-only change (frozen:        unchanged           held, no ``except``        ``signoff_record_1_4``
+ports, pins, order, outline,
+placement, base layers, clock
+tree, V4 and M5 to M9)
+cells added, removed, moved,      none                none                       ``signoff_record_1_4``
+resized
+nets rerouted                     at most twice the   6, the change's own        ``signoff_record_1_4``
+                                  change's own (12)
+GDS layers that differ from 1.3   M1 to M4, V1 to V3  M1, V1, M2, V2, M3, V3,    ``scores_eco_1_4``
+                                                      M4
+pins moved, spares used           counted before the  7, 2 of 360                ``scores_cut_1_4``
+                                  work
+equivalence with the 1.4 RTL      proved              passed                     ``signoff_record_1_4``
+clock at the port registers,      within 5 ps of      +1.3 / +0.0 / -0.6 ps      ``signoff_record_1_4``
+SS / TT / FF                      363.6 / 275.1 /
+                                  224.7 ps
+output hold slack, FF             at least +47.5 ps   +51.4 ps                   ``signoff_record_1_4``
+scan chains                       1.1 lengths and     equal, sixteen chains      ``scores_eco_1_4``
+                                  inversion
+clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps      ``signoff_record_1_4``
+                                                      (SS / TT / FF)
+static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_4``
+mutants, all / control            26 of 30 / 14 of    29 of 30 / 20 of 20        ``signoff_record_1_4``
+                                  20
+================================  ==================  =========================  ==========================
+
 Release run of 1.4
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.4 is recorded in run ``release_1_4`` (commit ``a43484e``, tag
-``v1.4``), with its hand-off in run ``handoff_1_4``. The README, section
-Release 1.4, gives its targets against the measured results. Release 1.4
+``v1.4``), with its hand-off in run ``handoff_1_4``. Its targets against the measured results are above. Release 1.4
 closes the five review findings on the change (the design review, rows 31
 to 35) and every check of its own.
 

@@ -56,5 +56,14 @@ What drc read
 drc read 160 of the top's 798 windows. They cover 14 of the 19 gates
 whole, and parts of ``u_cluster_buf.u_write_icg.u_cell`` and
 ``u_tree_mem.u_icg.u_cell``; ``u_cluster_buf.u_read_icg.u_cell`` and both
-gates of ``u_track_bank_2`` lie in no window read. The finish stage's rule
-check by the detailed router found no marker on the whole layout.
+gates of ``u_track_bank_2`` lie in no window read. A second draw of drc
+alone on the same GDS (``signoff run signoff/egid_x28_gated.toml --only drc
+--seed 2``, 1,251 s) passed and covers both gates of ``u_cluster_buf`` and
+both of ``u_track_bank_2`` whole, so that 18 of the 19 gates were read
+whole by one draw or the other. ``u_tree_mem.u_icg.u_cell`` lies in part
+in a window of each draw and whole in none. The finish stage's rule check
+by the detailed router found no marker on the whole layout. Window cover
+was counted with the window boxes of ``scripts/drc_windows.py``::
+
+    drc          3 of 3 items passed, 1251 s     (seed 2)
+        note: the deck ran on 160 of the die's 798 windows; --seed draws others

@@ -138,3 +138,10 @@ $(GATED)/spine.png: $(GATED)/final.odb scripts/gates_picture.py
 
 .PHONY: egid_x28_gated-picture
 egid_x28_gated-picture: $(GATED)/spine.png
+
+# A later change on the routed 1.5 top must start from the released 1.5
+# layout, whose DEF digest runs/release_1_5_def.sha256 keeps.
+.PHONY: release-1.5-check
+release-1.5-check: $(GATED)/final.odb runs/release_1_5_def.sha256
+	@echo "== routed 1.5 DEF against the 1.5 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_5_def.sha256
