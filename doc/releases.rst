@@ -12,8 +12,9 @@ run named below is recorded under ``runs/``.
 release  levels                      clock   made as                    release run,
                                                                         commit, tag
 =======  ==========================  ======  =========================  ===============
-1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``
-                                             routed 1.4 top
+1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``,
+                                             routed 1.4 top             ``3a898a9``,
+                                                                        ``v1.5``
 1.4      ``egid_x28_scores``         891 ps  a metal-only change on     ``release_1_4``,
                                              the routed 1.3 top         ``a43484e``,
                                                                         ``v1.4``
@@ -77,7 +78,10 @@ What changed in 1.5
 Release run of 1.5
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.5 is recorded in run ``release_1_5``.
+Release 1.5 is recorded in run ``release_1_5`` (commit ``3a898a9``, tag
+``v1.5``): ``make signoff`` on a fresh clone signed off all eight levels
+with ``--release`` in 79 minutes, and held the 1.0 to 1.4 routed DEFs to
+their releases.
 
 Release 1.4
 -----------
