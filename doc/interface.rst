@@ -14,6 +14,11 @@ specification (sections Streams and words to Reset). This document gives what
 you see at the pins, cycle by cycle, and what happens wherever two requests can
 meet on one address or resource.
 
+Release 1.5 gates the memories' clocks inside egid and changes nothing that
+is seen at the pins: every port, word and cycle is that of release 1.4, and
+``test_mode``, which already holds the tiles' clock gates open, now holds the
+memories' gates open too.
+
 Top ports
 ---------
 
