@@ -1077,6 +1077,16 @@ rows again, and routes 48 nets again: the stages above the gates, the
 gated clocks, the enables and the ``test_mode`` nets. No 1.4 cell moves
 (run ``gated_eco_1_5``).
 
+Views of 1.5
+~~~~~~~~~~~~
+
+``make handoff`` writes the 1.5 top's views under
+``build/handoff/egid_x28_gated/`` as it does the 1.4 top's: GDS, abstract
+LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints by mode and
+corner, the scan chains and the spare inventory, which is 1.4's, since the
+ECO used no spare. The abstract is checked against 1.4's and 1.1's, and the
+chains against 1.1's (run ``handoff_1_5``). The module is ``egid``.
+
 Drop-in for 1.4 and earlier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
