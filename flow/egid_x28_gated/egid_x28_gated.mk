@@ -1,11 +1,12 @@
 # Release 1.5: memory clock gating, as a power ECO on the routed 1.4 top
 
 # patched sources
-# The 1.5 copy takes exactly the sources of 1.4 (the 1.0 sources, eco/ and
-# eco/scores/) and then eco/gated/. The bench, model and cases are 1.4's.
+# The level's copy takes exactly the sources of 1.4 (the 1.0 sources, eco/
+# and eco/scores/), then eco/gated/ (release 1.5) and eco/timeout/ (release
+# 1.6). The bench is 1.4's.
 GATED := $(BUILD)/egid_x28_gated
 GATED_SOURCE := $(GATED)/source
-GATED_PATCHES := $(sort $(wildcard eco/gated/*.patch))
+GATED_PATCHES := $(sort $(wildcard eco/gated/*.patch)) $(sort $(wildcard eco/timeout/*.patch))
 GATED_FLOW := flow/egid_x28_gated
 
 $(GATED_SOURCE)/source.digest: $(FLOOR_PATCHES) $(SCORES_PATCHES) $(GATED_PATCHES) $(FLOOR_ORIGINALS) FORCE
