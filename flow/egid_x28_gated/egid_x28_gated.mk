@@ -146,3 +146,63 @@ egid_x28_gated-picture: $(GATED)/spine.png
 release-1.5-check: $(GATED)/final.odb runs/release_1_5_def.sha256
 	@echo "== routed 1.5 DEF against the 1.5 release"
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_5_def.sha256
+
+# release 1.6
+# The cluster event timeout also runs while the cluster port's ready is
+# low, made as a metal-only change on the routed 1.5 top with spare cells.
+# The stages are those of release 1.4's change: move the table's pins, cut
+# the moved pins' old branches, route the new branches on M2 to M4, and
+# finish.
+TIMEOUT := $(GATED)/timeout
+TIMEOUT_FLOW := $(GATED_FLOW)/timeout
+TIMEOUT_COMMON := flow/common.tcl $(TIMEOUT_FLOW)/config.tcl $(GATED_SETTINGS) $(PNR_TIMING_HOOK) \
+  $(PNR_STAGE_HOOK) tools/tools.mk $(egid_x28_spares_LEF_FILES) $(egid_x28_spares_LIB_FILES)
+$(TIMEOUT)/%: private LEVEL := egid_x28_gated/timeout
+$(TIMEOUT)/%: private LEF_FILES = $(egid_x28_spares_LEF_FILES)
+$(TIMEOUT)/%: private LIB_FILES = $(egid_x28_spares_LIB_FILES)
+$(TIMEOUT)/%: private FAST_LIB_FILES = $(egid_x28_spares_FAST_LIB_FILES)
+$(TIMEOUT)/%: private STAGE_SCRIPT = $(SCORES_FLOW)/$(STAGE).tcl
+$(TIMEOUT)/%: export ECO_HOOK := $(PNR_ECO_HOOK)
+
+$(TIMEOUT)/connect.digest: $(GATED)/final.odb $(SCORES_FLOW)/connect.tcl $(TIMEOUT_FLOW)/pins.txt $(TIMEOUT_COMMON) FORCE
+	$(digest)
+
+$(TIMEOUT)/connect.odb: STAGE := connect
+$(TIMEOUT)/connect.odb: $(TIMEOUT)/connect.digest
+	$(layout_stage)
+
+$(TIMEOUT)/cut.def: $(TIMEOUT)/connect.odb $(SCORES_FLOW)/cut_branches.py $(egid_x28_spares_LEF_FILES)
+	@echo "== egid_x28_gated/timeout cut"
+	python3 $(SCORES_FLOW)/cut_branches.py --def $(TIMEOUT)/connect.def --lef $(egid_x28_spares_LEF_FILES) \
+	  --moved $(TIMEOUT)/moved_pins.txt --held "$(SCORES_HELD_LAYERS)" --out $@.new \
+	  --report $(TIMEOUT)/cut_branches.txt 2>&1 | tee $(TIMEOUT)/cut.log
+	mv $@.new $@
+
+$(TIMEOUT)/route.digest: $(TIMEOUT)/cut.def $(SCORES_FLOW)/route.tcl $(PNR_ECO_HOOK) tools/eco.mk $(TIMEOUT_COMMON) FORCE
+	$(digest)
+
+$(TIMEOUT)/route.odb: STAGE := route
+$(TIMEOUT)/route.odb: $(TIMEOUT)/route.digest
+	$(layout_stage)
+
+$(TIMEOUT)/final.digest: $(TIMEOUT)/route.odb $(SCORES_FLOW)/finish.tcl flow/scenes.tcl $(TIMEOUT_COMMON) \
+    $(egid_x28_SDC) $(egid_x28_SHIFT_SDC) $(egid_x28_spares_FAST_LIB_FILES) FORCE
+	$(digest)
+
+$(TIMEOUT)/final.odb: STAGE := finish
+$(TIMEOUT)/final.odb: $(TIMEOUT)/final.digest
+	$(layout_stage)
+
+$(TIMEOUT)/final.gds: $(TIMEOUT)/final.odb flow/egid/gds.py $(BUILD)/klayout.lyt $(SPARES_TILE)/final.gds
+	@echo "== egid_x28_gated/timeout gds"
+	klayout -zz -r flow/egid/gds.py -rd tech=$(BUILD)/klayout.lyt -rd lefs="$(egid_x28_spares_LEF_FILES)" \
+	  -rd layout_def=$(@D)/final.def -rd cells="$(X28_GDS_FILES)" -rd blocks="$(SPARES_TILE)/final.gds" \
+	  -rd empty="$(MACRO_NAMES)" -rd top=egid -rd out=$@ 2>&1 | tee $(@D)/gds.log
+
+.PHONY: egid_x28_gated-timeout-connect egid_x28_gated-timeout-cut egid_x28_gated-timeout-route \
+  egid_x28_gated-timeout-final egid_x28_gated-timeout-gds
+egid_x28_gated-timeout-connect: $(TIMEOUT)/connect.odb
+egid_x28_gated-timeout-cut: $(TIMEOUT)/cut.def
+egid_x28_gated-timeout-route: $(TIMEOUT)/route.odb
+egid_x28_gated-timeout-final: $(TIMEOUT)/final.odb
+egid_x28_gated-timeout-gds: $(TIMEOUT)/final.gds
