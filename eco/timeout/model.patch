@@ -1,0 +1,270 @@
+diff -ruN a/model/egid_model.py b/model/egid_model.py
+--- a/model/egid_model.py
++++ b/model/egid_model.py
+@@ -431,6 +431,7 @@
+         self.floor = None
+         self.load_serial = 0
+         self.load_after = False
++        self.holds_slot = True
+ 
+     def add(self, word):
+         self.received += 1
+@@ -466,12 +467,14 @@
+ 
+     With score_floor false the top follows release 1.0, which ignores load address 99. With
+     kept_scores false it follows releases 1.1 to 1.3, where a best track below the floor reads
+-    as no pair at all."""
++    as no pair at all. With held_timeout false it follows releases 1.0 to 1.5, where a cluster
++    event times out only ahead of an accepted load command."""
+ 
+-    def __init__(self, num_trees, score_floor=True, kept_scores=True):
++    def __init__(self, num_trees, score_floor=True, kept_scores=True, held_timeout=True):
+         self.num_trees = num_trees
+         self.score_floor = score_floor
+         self.kept_scores = kept_scores
++        self.held_timeout = held_timeout
+         self.memory = [None] * MEMORY_WORDS
+         self.candidates = []
+         self.issued_pairs = 0
+@@ -493,6 +496,8 @@
+         self.write = None
+         self.waiting = {"track": collections.deque(), "cluster": collections.deque()}
+         self.paired = collections.deque()
++        self.slots = collections.deque(maxlen=NUM_SLOTS)
++        self.blocked = collections.deque()
+         self.lost = {"track": 0, "cluster": 0}
+         self.ensemble = None
+         self.load_serial = 0
+@@ -512,6 +517,8 @@
+                 raise CaseError(f"reset with {held} {stream} events held, so words ahead of it may wait")
+         if self.load_unsettled and self.words_after_load:
+             raise CaseError("reset while cluster words wait behind an unfinished load")
++        if self.blocked:
++            raise CaseError("reset while cluster words wait for a held slot")
+ 
+     # stream input
+ 
+@@ -520,14 +527,31 @@
+         if self.timeout_pending():
+             self.track_words_while_pending += 1
+             if self.track_words_while_pending > TIMEOUT_CYCLES // 2:
+-                raise CaseError("track header of a cluster event ahead of a load is too far behind")
++                raise CaseError("track header of a cluster event that holds a load or the stream is too far behind")
+         self._stream_word("track", word)
++        self._take_blocked()
+ 
+     def cluster_word(self, word):
+         if self.load_unsettled:
+             self.words_after_load += 1
++
++        # Ready falls for every word while the slot in turn is held, so later words queue behind.
++        if self.blocked or self.slot_held():
++            self.blocked.append(word)
++            return
+         self._stream_word("cluster", word)
+ 
++    def slot_held(self):
++        """Does the next cluster header find its slot, that of the event four headers back, held?
++
++        An event whose candidates the model has given frees its slot by itself within one event's
++        issue, so only an event that still waits for pairing or for its words holds it."""
++        return len(self.slots) == NUM_SLOTS and self.slots[0].holds_slot
++
++    def _take_blocked(self):
++        while self.blocked and not self.slot_held():
++            self._stream_word("cluster", self.blocked.popleft())
++
+     def _stream_word(self, stream, word):
+         kind = word_type(word)
+ 
+@@ -569,6 +593,7 @@
+             event.ensemble = self.ensemble
+             event.floor = self.floor
+             event.load_serial = self.load_serial
++            self.slots.append(event)
+         self.waiting[stream].append(event)
+         if not event.complete:
+             self.current[stream] = event
+@@ -622,6 +647,7 @@
+     def _drop(self, stream):
+         event = self.waiting[stream].popleft()
+         event.dropped = True
++        event.holds_slot = False
+         self.lost[stream] = min(self.lost[stream] + 1, LOST_LIMIT)
+ 
+     def _resolve(self):
+@@ -647,6 +673,7 @@
+             self.track_words_while_pending = 0
+ 
+     def _output(self, event):
++        event.clusters.holds_slot = False
+         tracks = event.tracks.items
+         clusters = event.clusters.items
+         ensemble = event.clusters.ensemble
+@@ -694,14 +721,18 @@
+     # timeout
+ 
+     def timeout_pending(self):
++        """Is the timer running on the oldest cluster event, ahead of a load or in a held slot?"""
+         clusters = self.waiting["cluster"]
+-        return bool(clusters) and clusters[0].load_after and not self.waiting["track"]
++        if not clusters or self.waiting["track"]:
++            return False
++        return clusters[0].load_after or (self.held_timeout and self.slot_held())
+ 
+     def timeout(self):
+         """Apply the 512-cycle timeout after a track-stream silence known to exceed it."""
+         if self.timeout_pending():
+             self._drop("cluster")
+             self._resolve()
++            self._take_blocked()
+ 
+ 
+ # case files
+@@ -722,16 +753,19 @@
+     last_cycle = 0
+     for item in items:
+         kind = item[0]
+-        # fire the timeout only where the silence is certain to exceed it
++        # Fire each timeout only where its own share of the silence is certain to exceed it. A
++        # timeout can free a slot or end the events ahead of a load, and so start the next one.
+         if kind == "P":
+             gap = item[1] - last_cycle
+             last_cycle = item[1]
+-            if top.timeout_pending():
+-                if gap < SURE_SILENCE_CYCLES:
+-                    raise CaseError(f"P {item[1]}: timeout may or may not fire after {gap} cycles")
++            silence = gap
++            fired = 0
++            while top.timeout_pending():
++                if silence < SURE_SILENCE_CYCLES:
++                    raise CaseError(f"P {item[1]}: timeout {fired + 1} may or may not fire after {gap} cycles")
++                silence -= SURE_SILENCE_CYCLES
+                 top.timeout()
+-                if top.timeout_pending():
+-                    raise CaseError(f"P {item[1]}: a second timeout would be needed")
++                fired += 1
+         elif kind == "T":
+             top.track_word(item[1])
+         elif kind == "C":
+diff -ruN a/model/test_model.py b/model/test_model.py
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -365,6 +365,117 @@
+         with self.assertRaises(model.CaseError):
+             model.run_top_case(items + [("P", 700)] + late, self.num_trees)
+ 
++    # held cluster stream (release 1.6)
++
++    def fill_slots(self, first_clusters=()):
++        self.load()
++        self.clusters(10, list(first_clusters))
++        for bx in (11, 12, 13):
++            self.clusters(bx, [])
++
++    def held_items(self, gap):
++        """Four trackless cluster events and a load behind them, then a late track event bx 13
++        and event bx 21 after a track-stream silence of gap cycles."""
++        items = [("P", 0)] + [("C", word) for word in write_words(0, ensemble_image(self.ensemble))]
++        items += [("C", model.load_header(0)), ("P", 1000)]
++        items += [("C", model.event_header(bx, 0)) for bx in (10, 11, 12, 13)]
++        items += [("C", model.load_header(0)), ("P", 1000 + gap)]
++        items += [("T", model.event_header(13, 1)), ("T", plain_track()), ("T", model.event_header(21, 1)),
++                  ("T", plain_track()), ("C", model.event_header(21, 1)), ("C", plain_cluster())]
++        return items
++
++    def lost_counts(self, result):
++        fields = [model.decode_candidate(item[1]) for item in result if item[0] == "E"]
++        return [(f["bx"], f["lost_trk"], f["lost_clu"]) for f in fields]
++
++    def test_held_stream_times_out_and_takes_the_load(self):
++        self.fill_slots()
++        self.top.cluster_word(model.load_header(0))
++        self.top.cluster_word(model.event_header(21, 0))
++        self.assertEqual(len(self.top.blocked), 2)
++        self.assertEqual(self.top.loads, 1)
++        self.assertTrue(self.top.timeout_pending())
++        self.top.timeout()
++        self.assertEqual(len(self.top.blocked), 0)
++        self.assertEqual(self.top.loads, 2)
++        self.assertEqual(self.top.lost["cluster"], 1)
++        waiting = self.top.waiting["cluster"]
++        self.assertEqual([(event.bx, event.load_after) for event in waiting],
++                         [(11, True), (12, True), (13, True), (21, False)])
++
++    def test_held_stream_under_the_old_rule_waits_for_a_track_header(self):
++        self.top = model.Top(self.num_trees, held_timeout=False)
++        self.fill_slots()
++        self.top.cluster_word(model.load_header(0))
++        self.assertFalse(self.top.timeout_pending())
++        self.tracks(13, [])
++        self.assertEqual(len(self.top.blocked), 0)
++        self.assertEqual(self.top.loads, 2)
++        self.assertEqual([(r[0]["bx"], r[0]["lost_clu"], r[0]["empty"]) for r in self.out()], [(13, 3, 1)])
++
++    def test_track_header_in_time_pairs(self):
++        self.fill_slots([plain_cluster()])
++        self.top.cluster_word(model.load_header(0))
++        self.assertEqual(len(self.top.blocked), 1)
++        for _ in range(3):
++            self.top.track_word(plain_track())
++        self.tracks(10, [plain_track()])
++        self.assertEqual(len(self.top.blocked), 0)
++        self.assertEqual(self.top.loads, 2)
++        fields = self.out()[0][0]
++        self.assertEqual((fields["bx"], fields["match"], fields["lost_clu"]), (10, 1, 0))
++
++    def test_track_header_far_behind_a_held_stream_is_refused(self):
++        self.fill_slots()
++        self.top.cluster_word(model.load_header(0))
++        for _ in range(model.TIMEOUT_CYCLES // 2):
++            self.top.track_word(plain_track())
++        with self.assertRaises(model.CaseError):
++            self.tracks(10, [])
++
++    def test_only_a_slot_ahead_of_its_issue_holds_the_stream(self):
++        self.load()
++        self.tracks(10, [plain_track()])
++        self.clusters(10, [plain_cluster()])
++        for bx in (11, 12, 13, 14):
++            self.clusters(bx, [])
++        self.assertEqual(len(self.top.blocked), 0)
++        self.assertEqual(len(self.out()), 1)
++        self.top = model.Top(self.num_trees)
++        self.tracks(10, [plain_track()], count=3)
++        self.clusters(10, [plain_cluster()])
++        for bx in (11, 12, 13):
++            self.clusters(bx, [])
++        self.top.cluster_word(model.event_header(14, 0))
++        self.assertEqual(len(self.top.blocked), 1)
++        # the held stream times the oldest waiting event, bx 11, not the paired bx 10
++        self.assertTrue(self.top.timeout_pending())
++        self.top.track_word(plain_track())
++        self.top.track_word(plain_track())
++        self.assertEqual(len(self.top.blocked), 0)
++        self.assertEqual(self.out()[0][0]["bx"], 10)
++
++    def test_held_stream_without_words_drops_one_event(self):
++        items = self.held_items(0)[:-8] + [("P", 2600), ("T", model.event_header(13, 0))]
++        result, top = model.run_top_case(items, self.num_trees)
++        self.assertEqual(self.lost_counts(result), [(13, 0, 3)])
++        self.assertEqual(top.loads, 1)
++        with self.assertRaises(model.CaseError):
++            model.run_top_case(items[:-2] + [("P", 1700), ("T", model.event_header(13, 0))], self.num_trees)
++
++    def test_ambiguous_gap_is_refused(self):
++        for gap in (700, 1600, 4 * model.SURE_SILENCE_CYCLES - 1):
++            with self.assertRaises(model.CaseError):
++                model.run_top_case(self.held_items(gap), self.num_trees)
++
++    def test_several_timeouts_in_one_gap(self):
++        result, top = model.run_top_case(self.held_items(4 * model.SURE_SILENCE_CYCLES), self.num_trees)
++        self.assertEqual(self.lost_counts(result), [(21, 1, 4)])
++        self.assertEqual(top.loads, 2)
++        old = model.Top(self.num_trees, held_timeout=False)
++        result, _ = model.run_top_case(self.held_items(4 * model.SURE_SILENCE_CYCLES), self.num_trees, top=old)
++        self.assertEqual(self.lost_counts(result), [(13, 0, 3), (21, 0, 0)])
++
+ 
+ class ScoreFloor(unittest.TestCase):
+     def setUp(self):
