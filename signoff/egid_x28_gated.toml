@@ -98,7 +98,8 @@ plusargs = [
   "+test=directed +case=build/egid_x28_gated/source/tests/cases/top_directed.txt",
   "+test=floor_off +case=build/egid_x28_gated/source/tests/cases/top_floor_off.txt +stall=30 +seed=1 +nopace",
   "+test=floor +case=build/egid_x28_gated/source/tests/cases/top_floor.txt +stall=30 +seed=3 +overlap",
-  "+test=floor_reset +case=build/egid_x28_gated/source/tests/cases/top_floor_reset.txt +cut +seed=4"
+  "+test=floor_reset +case=build/egid_x28_gated/source/tests/cases/top_floor_reset.txt +cut +seed=4",
+  "+test=loadwait +case=build/egid_x28_gated/source/tests/cases/top_loadwait.txt"
 ]
 
 [[inserted]]
