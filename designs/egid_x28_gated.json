@@ -65,11 +65,11 @@
       "+test=framing +case=build/egid_x28_gated/source/tests/cases/top_framing.txt",
       "+test=ties +case=build/egid_x28_gated/source/tests/cases/top_ties.txt",
       "+test=notloaded +case=build/egid_x28_gated/source/tests/cases/top_notloaded.txt",
-      "+test=stall +case=build/egid_x28_gated/source/tests/cases/top_config.txt +seed=2",
       "+test=directed +case=build/egid_x28_gated/source/tests/cases/top_directed.txt",
       "+test=floor_off +case=build/egid_x28_gated/source/tests/cases/top_floor_off.txt +stall=30 +seed=1 +nopace",
       "+test=floor +case=build/egid_x28_gated/source/tests/cases/top_floor.txt +stall=30 +seed=3 +overlap",
-      "+test=floor_reset +case=build/egid_x28_gated/source/tests/cases/top_floor_reset.txt +cut +seed=4"
+      "+test=floor_reset +case=build/egid_x28_gated/source/tests/cases/top_floor_reset.txt +cut +seed=4",
+      "+test=loadwait +case=build/egid_x28_gated/source/tests/cases/top_loadwait.txt"
     ]
   },
   "spec": "doc/specification.rst",

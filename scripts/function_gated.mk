@@ -23,9 +23,12 @@ $(GATED_FUNCTION)/rtl.f: $(GATED_SOURCE)/done $(GATED_DESIGN) $(GATED_CHECKER)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(GATED_SIM_FILES) > $@
 
-$(GATED_FUNCTION)/runs.txt: $(GATED_SOURCE)/done $(GATED_DESIGN)
+# The runs of the bench with the checker, which the sign-off configuration
+# lists as its extra bench: the design's runs and the stall run, which the
+# design's list of at most twelve leaves out.
+$(GATED_FUNCTION)/runs.txt: $(GATED_SOURCE)/done signoff/egid_x28_gated.toml
 	@mkdir -p $(@D)
-	@python3 -c "import json; print('\n'.join(json.load(open('$(GATED_DESIGN)'))['bench']['plusargs']))" \
+	@python3 -c "import tomllib; print('\n'.join(tomllib.load(open('signoff/egid_x28_gated.toml', 'rb'))['extra_bench'][0]['plusargs']))" \
 	  | sed 's|build/egid_x28_gated/source/|$(GATED_SOURCE)/|g' > $@
 
 # bench runs on the 1.5 RTL
