@@ -152,24 +152,35 @@ cycle. You must not assume that ready stays high, or that it rises in a
 particular cycle. It is low in these cases:
 
 - during a reset, from edge A2 to edge R5 (see `Reset`_),
-- when no slot is free for a new event on that stream (see `Event slots`_),
+- when the slot in turn on that stream is still held (see `Event slots`_),
 - on the cluster stream only, from the cycle after a load command is accepted
   until the load's copy has finished (see `Load commands`_).
 
 Event slots
 ~~~~~~~~~~~
 
-Each stream has four event slots. Every event holds one slot from the header
-that opens it, empty events included. A slot is freed after the event's last
-pair has been read from the banks or the cluster buffer, or, for an event that
-the pairing rule or the load timeout drops, once the event is complete on its
-stream. An event that issues no pairs frees its slots shortly after it starts. Ready on
-a stream is high only when a header accepted in that cycle
-would find a free slot. Because a header may also arrive in mid-event and close
-the event, this holds whether or not the current event is complete, so an event
-is received only while some other slot is free. Four events can be held at
-once, but the newest of them pauses as soon as it takes the last free slot,
-until the oldest frees its own. All slots are free after a reset.
+Each stream has four event slots and takes them in turn. Every event holds
+one slot from the header that opens it, empty events included, so a header
+takes the slot of the event four headers before it on that stream. Ready on a
+stream is high only while that slot, the slot in turn, is free. Because a
+header may also arrive in mid-event and close the event, this holds whether
+or not the current event is complete.
+
+A slot is freed after the event's last pair has been read from the banks or
+the cluster buffer, or, for an event that the pairing rule or the load timeout
+drops, once the event is complete on its stream. An event that issues no pairs
+frees its slots shortly after it starts. A dropped event's slot is therefore
+taken again only in its turn, after the slots of every older event of the
+stream have been freed. Up to four events can be held at once, and an event
+pauses as soon as its header is taken while the event three headers before it
+still holds its slot, until that slot is freed. All slots are free after a
+reset.
+
+For example, a full event issues its pairs, the next two track events
+are dropped by the pairing rule, and the one after them takes the fourth slot.
+Two slots are then free, yet ``trk_ready`` stays low until the full event
+frees its slot. At one event every 468 cycles the slot in turn is free long
+before the next header needs it.
 
 A configuration packet takes no slot, but it waits behind ``clu_ready`` like
 any other word.
@@ -524,9 +535,9 @@ Where requests meet
        feeder never writes a slot that is still read. An assertion in the
        register file wrappers checks this. Writes and reads at different
        addresses in one cycle are independent.
-   * - All four slots of a stream taken
-     - Ready on that stream stays low until a slot is freed. The events keep
-       moving, since the oldest event always completes or is dropped.
+   * - Slot in turn of a stream still held
+     - Ready on that stream stays low until that slot is freed, even while
+       other slots are free, and no word is lost (see `Event slots`_).
    * - Configuration write and load copy on the single-port tree memory
      - Never meet. ``clu_ready`` is low from the cycle after a load command
        until its copy ends, and writes accepted before the command are
