@@ -160,11 +160,24 @@ order.
 
 While a load command waits (see below), a cluster event ahead of it whose
 track header has not arrived for 512 consecutive cycles, with no track event
-waiting, is dropped. The 512 cycles are counted from the later of the load
-command's acceptance and the cluster event reaching the head of its queue, and
-restart whenever a track event is waiting. Such an event is counted as if a
-newer track header had shown the mismatch. The timeout lies above the largest offset between the streams that
-the regionizer produces (see `Latency and throughput`_).
+waiting, is dropped. Such an event is counted as if a newer track header had
+shown the mismatch. The timeout lies above the largest offset between the
+streams that the regionizer produces (see `Latency and throughput`_).
+
+The edges of release 1.6 are these. A header is waiting from the edge after
+the one that accepts it. A comparison of the two oldest events ends at the
+third edge after both are waiting, so a track header that meets a waiting
+cluster event is compared at the fourth edge after its own. A pairing also
+waits until the event paired before it has started. The count starts at the
+latest of the edge at which ``clu_ready`` falls (the edge that accepts a load
+command lowers it), the edge at which the cluster event reaches the head of
+its queue, and the end of the comparison that leaves no track event waiting.
+The cluster event is dropped at the 512th edge after the start, unless a track
+header is accepted at least two edges before that edge. With a cluster event
+waiting at the head, a track header accepted 510 cycles after the edge that
+accepts the load command therefore still pairs, and one at 511 does not. After
+a pairing, a new track header still pairs when accepted up to 514 cycles after
+the pairing header (run ``timeout_edges_1_6``).
 
 Configuration
 -------------
