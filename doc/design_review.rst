@@ -281,13 +281,13 @@ or check last passed.
      - The tile is synthesized, placed and repaired at 891 ps with the LVT,
        SLVT and RVT libraries, and its first placement decides. Had the
        Newton step still failed with the SLVT share at its limit, the step
-       would have been split (tile latency 13, event latency 374 cycles) as
-       an RTL patch on a copy.
+       would have been split (tile latency 13, and 405 cycles for a full
+       event's latency) as an RTL patch on a copy.
      - Run ``tile_x28_first_placement`` (failing endpoints and SLVT share),
        and sign-off check ``slack`` of ``egid_tile_x28``
      - passed, runs ``tile_x28_first_placement`` (no failing endpoint at
        SS, WNS +30.1 ps, SLVT 912 of 25,071 cells, 3.6%, so the step is not
-       split: tile latency 12, event latency 373 of 410) and
+       split: tile latency 12, a full event's latency 404 of 410) and
        ``tile_x28_signoff`` (setup +65.1 ps at SS, on the Newton step's
        second stage)
    * - 23

@@ -649,13 +649,14 @@ These were not checked, or only in part:
 Release 1.2
 -----------
 
-Release 1.2 adds a faster grade of the block, closed at 891 ps (1.122 GHz,
-28 times the bunch clock) at the same SS corner, with hold met at FF. It has
-the function of release 1.1, score floor included, and the same latency in
-cycles: 373 cycles from an event's last input word to its last candidate,
-332 ns at 891 ps. You can put it in the place of release 1.1 with no change
-at integration. Only the period of ``clk`` changes, and everything in the
-sections above holds for the grade unless this section says otherwise.
+Release 1.2 adds a faster grade of the block, closed at 891 ps (1.122 GHz, 28
+times the bunch clock) at the same SS corner, with hold met at FF. It has the
+function of release 1.1, score floor included, and the same latencies in
+cycles. A full event gives its last candidate 404 cycles after its last input
+word, 360 ns at 891 ps against 388 ns at 960 ps (the specification, section
+Latency and throughput). You can put it in the place of release 1.1 with no
+change at integration. Only the period of ``clk`` changes, and everything in
+the sections above holds for the grade unless this section says otherwise.
 
 The grade is built as two levels of its own, ``egid_x28`` and its tile
 ``egid_tile_x28``, but the modules are still ``egid`` and ``egid_tile``, so
@@ -765,7 +766,7 @@ Each figure names the run under ``runs/`` that gave it.
 ==============================================  ==========================  ==========================
 figure                                          release 1.1 (960 ps)        grade (891 ps)
 ==============================================  ==========================  ==========================
-tile latency, event latency, full event         12, 373, 384 cycles         12, 373, 384 cycles
+tile latency, full event interval               12, 384 cycles              12, 384 cycles
                                                 (``release_1_1``)           (``signoff_record_1_2``)
 mean clock arrival at the port registers,       363.6 / 275.1 / 224.7 ps    364.6 / 275.0 / 223.9 ps
 SS / TT / FF                                    (``signoff_record``)        (``signoff_record_1_2``)

@@ -362,7 +362,8 @@ routing, top
 static IR drop, tile              at most 0.5%        0.37%                      ``tile_x28_signoff``
 static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_2``
 tile latency                      at most 15 cycles   12                         ``tile_x28_signoff``
-event latency                     at most 410 cycles  373                        ``signoff_record_1_2``
+event latency                     at most 410 cycles  404, a full event          the specification,
+                                                                                 Latency and throughput
 event interval, full events       at most 384 cycles  384                        ``signoff_record_1_2``
 tile cells (estimate)             about 26,000        22,034 at 16 trees         ``tile_x28_signoff``
 top's own cells (estimate)        about 15,000        8,266                      ``signoff_record_1_2``
@@ -456,7 +457,8 @@ registers                         220 ps
 static IR drop, tile              at most 0.5%        0.36%                      ``signoff_record``
 static IR drop, top               at most 2.5%        2.29%                      ``signoff_record_1_1``
 tile latency                      at most 15 cycles   12                         ``signoff_record``
-event latency                     at most 410 cycles  373                        ``signoff_record_1_1``
+event latency                     at most 410 cycles  404, a full event          the specification,
+                                                                                 Latency and throughput
 event interval, full events       at most 384 cycles  384                        ``signoff_record_1_1``
 tile cells (estimate)             about 26,000        20,636 at 16 trees         ``signoff_record``
 top's own cells (estimate)        about 15,000        8,262                      ``signoff_record_1_1``

@@ -445,8 +445,25 @@ Latency and throughput
 The regionizer sends every word of an event within 200 cycles of the start
 of the event's 468-cycle period. The event latency, from the last input word
 of an event on either stream to its last candidate word, is at most 410
-cycles under that rule. A full event (128 tracks, 24 clusters) issues 384
-pair cycles, so back-to-back full events leave every 384 cycles.
+cycles under that rule. A full event (128 tracks, 24 clusters) issues its 384
+pair cycles after its last word, and its last candidate leaves 404 cycles
+after that word, 388 ns at 960 ps:
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+last input word to event start                         1
+issue of the 384 pair cycles, the last at start + 383  383
+bank read and broadcast to the tile inputs             3
+tile, ``TILE_LATENCY``                                 12
+argmax tree                                            3
+running best and candidate register                    2
+total                                                  404
+=====================================================  ======
+
+Back-to-back full events leave every 384 cycles. The workload run of the
+top's bench has no full event, and its largest event latency is 373 cycles
+(run ``function_signoff``).
 
 The tile latency, from a pair at the tile inputs to its score at the outputs,
 is ``TILE_LATENCY`` cycles of ``egid_pkg``, at most 15.
@@ -1170,14 +1187,15 @@ Latency
 ~~~~~~~
 
 The grade keeps the 1.1 latencies in cycles: a tile latency of 12 cycles
-(limit 15), an event latency of 373 cycles (limit 410) and a full event
-every 384 cycles. In time, the event latency falls from 358 ns to 332 ns.
+(limit 15), an event latency of 404 cycles for a full event (limit 410) and
+a full event every 384 cycles. In time, a full event's latency falls from
+388 ns to 360 ns.
 
 One change was held open. If the tile's first placement at 891 ps had left
 the Newton step failing after repair with the SLVT share at its limit, the
 step would have been split into two stages, as an RTL patch applied to a
-copy. The tile latency would then have become 13 cycles and the event
-latency 374, and the top's chains would have gained registers. The first
+copy. The tile latency would then have become 13 cycles and a full event's
+latency 405, and the top's chains would have gained registers. The first
 placement met timing with no failing endpoint and 3.6% SLVT, and the two
 stages of the Newton step kept +35.6 and +30.1 ps (run
 ``tile_x28_first_placement``). The step is not split, and the grade's RTL
