@@ -364,9 +364,9 @@ Score floor
 
 From release 1.1 the high half of memory word 49 of each image, load
 address 99, carries a score floor. With the floor enabled, a cluster whose
-best track scores below it gives a candidate with ``match`` clear and track
-index and score 0, like a cluster with no valid, in-window pair. Write the
-word as follows:
+best track scores below it gives a candidate with ``match`` clear that keeps
+the best track's index and score (releases 1.1 to 1.3 gave track index and
+score 0). Write the word as follows:
 
 ==============================  ==========================================
 to                              write at address 99 (bits 31:0)
