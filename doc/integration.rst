@@ -389,7 +389,8 @@ prepare the next ensemble in the other image while events run and load it
 between runs. After a reset the load command alone restores the ensemble.
 Write again any memory word whose high half was accepted at A0 to A2 of the
 reset. While a load waits, a cluster event ahead of it that gets no track
-header for 512 cycles is dropped and counted in ``lost_clu``.
+header for 512 cycles is dropped and counted in ``lost_clu`` (see also
+`Known faults`_).
 
 Test
 ----
@@ -1120,6 +1121,28 @@ Drop-in for 1.4 and earlier
 Treat ``clk`` as for 1.4, as a sink with the insertion delays of section
 `Clock`_ at every corner. The figures that 1.5 reads against these
 requirements are in its sign-off record (run ``signoff_record_1_5``).
+
+Known faults
+------------
+
+Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
+finished load, with ``trk_valid`` low throughout. Four cluster event headers
+(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
+then offered and held. The four waiting cluster events hold every cluster
+slot, and the timeout runs only while a load command is pending, which it
+never is, since the command is not accepted. ``clu_ready`` therefore stays low
+for good, no event is dropped and ``lost_clu`` never counts. Only a track
+header or a reset moves the cluster stream again.
+
+With these releases, free the stream with a track header or a reset. Your
+controller should not send a load command behind cluster events whose tracks
+will not come. At the end of a run, for example, send the load only after the
+track stream has delivered its events, or reset the block first.
+
+Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
+so a cluster event whose tracks never come is dropped after 512 cycles once it
+holds the cluster stream, whether or not a load command has been accepted (the
+specification, section Pairing by bunch-crossing number).
 
 Known weaknesses
 ----------------

@@ -167,7 +167,7 @@ header may also arrive in mid-event and close the event, this holds whether
 or not the current event is complete.
 
 A slot is freed after the event's last pair has been read from the banks or
-the cluster buffer, or, for an event that the pairing rule or the load timeout
+the cluster buffer, or, for an event that the pairing rule or the timeout
 drops, once the event is complete on its stream. An event that issues no pairs
 frees its slots shortly after it starts. A dropped event's slot is therefore
 taken again only in its turn, after the slots of every older event of the
@@ -447,7 +447,7 @@ and is seen only through the candidates.
      - 4 bits each
      - 0
      - Each increments when an event of its stream is dropped by the pairing
-       rule or the load timeout, and stops at 15. Both are copied into every
+       rule or the timeout, and stops at 15. Both are copied into every
        candidate of the next event that is paired, and cleared when it pairs.
    * - Pass-through stages
      - 2 x 256 bits
@@ -537,7 +537,12 @@ Where requests meet
        addresses in one cycle are independent.
    * - Slot in turn of a stream still held
      - Ready on that stream stays low until that slot is freed, even while
-       other slots are free, and no word is lost (see `Event slots`_).
+       other slots are free, and no word is lost (see `Event slots`_). The
+       oldest events of the two streams are compared once both are waiting,
+       and each comparison pairs them or drops one. From release 1.6 a
+       cluster event with no track event waiting is also dropped by the
+       timeout (see the row on a cluster event whose tracks never come), so
+       the cluster stream moves again without a track header.
    * - Configuration write and load copy on the single-port tree memory
      - Never meet. ``clu_ready`` is low from the cycle after a load command
        until its copy ends, and writes accepted before the command are
@@ -557,12 +562,22 @@ Where requests meet
        starts only after the last pair of every earlier event has left the
        tiles, and a cluster closes within four cycles of its last pair. The
        assertion ``floor_waits_for_open_clusters`` in the top checks this.
-   * - Load waits on a cluster event whose tracks never come
-     - When the oldest waiting cluster event ahead of the load has had no
-       track header for 512 consecutive cycles, and no track event is
-       waiting, that cluster event is dropped and counted in ``lost_clu``.
-       Without a waiting load there is no timeout, and the event waits for
-       the next track header.
+   * - Cluster event whose tracks never come, ahead of a load or holding
+       the cluster stream
+     - From release 1.6, a cluster event at the head of its queue, with no
+       track event waiting, is dropped and counted in ``lost_clu`` of the
+       next paired event once it has stayed so for 512 cycles while a load
+       command is pending or while ``clu_ready`` is low. The specification
+       (section Pairing by bunch-crossing number) gives the edges. For
+       example, after a reset and a finished load, with ``trk_valid`` low,
+       four cluster headers of item count 0 take every cluster slot, and a
+       load command is then offered and held. The oldest event is dropped
+       about 512 cycles after the fourth header, the load command is then
+       accepted, the three other events are dropped by the timeout one
+       after another, and the load copies. Releases 1.0 to 1.5 run the
+       timeout only while a load command is pending, so there ``clu_ready``
+       stays low until a track header or a reset (the release notes,
+       section Known faults).
    * - Oldest events of the two streams differ in bunch-crossing number
      - The older one is dropped, by the half-orbit rule of the specification
        (section Pairing by bunch-crossing number). At exactly half an orbit

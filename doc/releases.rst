@@ -488,3 +488,34 @@ and results of 1.1`_ gives its figures. Release 1.0 is recorded in run
 ``release_1_0`` (commit ``8e9be18``, tag ``v1.0``), which was both the
 closure's clean rebuild and the release run, with its hand-off views in run
 ``handoff_views``.
+
+Known faults
+------------
+
+Cluster stream held for good, releases 1.0 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
+finished load, with ``trk_valid`` low throughout. Four cluster event headers
+(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
+then offered and held. The four waiting cluster events hold every cluster
+slot, and these releases run the timeout only while a load command is pending,
+which it never is, since the command is not accepted. ``clu_ready`` therefore
+stays low for good, no event is dropped and ``lost_clu`` never counts. Only a
+track header or a reset moves the cluster stream again.
+
+If you use one of these releases, free the stream with a track header or a
+reset. A controller should not send a load command behind cluster events whose
+tracks will not come. At the end of a run, for example, send the load only
+after the track stream has delivered its events, or reset the block first.
+
+These releases also start the timeout's count one edge later than release
+1.6, at the edge after the one that accepts the load command. A track header
+accepted 511 cycles after that command's edge therefore still pairs, and one
+at 512 does not.
+
+Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
+so in the case above the oldest event is dropped about 512 cycles after the
+fourth header and the load then goes ahead (the specification, section Pairing
+by bunch-crossing number, and the interface description, section Where
+requests meet).

@@ -158,11 +158,17 @@ every candidate word of the paired event and are then cleared, so an event
 reports the events lost between it and the previous paired event in stream
 order.
 
-While a load command waits (see below), a cluster event ahead of it whose
-track header has not arrived for 512 consecutive cycles, with no track event
-waiting, is dropped. Such an event is counted as if a newer track header had
-shown the mismatch. The timeout lies above the largest offset between the
-streams that the regionizer produces (see `Latency and throughput`_).
+From release 1.6, a cluster event at the head of its queue, with no track
+event waiting, is dropped once it has stayed so for 512 cycles while a load
+command is pending or while ``clu_ready`` is low. It is counted in
+``lost_clu`` of the next paired event, as if a newer track header had shown
+the mismatch. Cluster events whose tracks never come can therefore hold
+neither a load nor the cluster stream for good. The same drop also happens
+when the track stream stalls for more than 512 cycles while the cluster stream
+is held. The timeout lies above the largest offset between the streams that
+the regionizer produces (see `Latency and throughput`_), so under its rule no
+event that would pair is lost by it. The release notes (section Known faults)
+give the timeout of releases 1.0 to 1.5.
 
 The edges of release 1.6 are these. A header is waiting from the edge after
 the one that accepts it. A comparison of the two oldest events ends at the
