@@ -136,7 +136,9 @@ adds the change's own. ``scores_eco_1_4`` made its layout and ``signoff_record_1
 signed it off in the working build with ``--record``, and the release run
 (``release_1_4``, commit ``a43484e``, tag ``v1.4``) rebuilt it from a fresh
 clone, byte for byte, and signed it off at the release bars. Every target is
-met. Figures are at SS unless a corner is named.
+met but the tile's starting utilization, which the spares tile takes from
+the grade tile (section `Targets and results of 1.2`_). Figures are at SS
+unless a corner is named.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -165,6 +167,8 @@ scan chains                       1.1 lengths and     equal, sixteen chains     
 clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps      ``signoff_record_1_4``
                                                       (SS / TT / FF)
 static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_4``
+tile starting utilization         58%, within 1       59.6%, missed (the grade   ``tile_x28_first_placement``
+                                  point               tile's floorplan)
 mutants, all / control            26 of 30 / 14 of    29 of 30 / 20 of 20        ``signoff_record_1_4``
                                   20
 ================================  ==================  =========================  ==========================
@@ -228,7 +232,9 @@ spares' own. ``spares_eco_1_3`` made its layouts and ``signoff_record_1_3``
 signed them off in the working build with ``--record``, and the release run
 (``release_1_3``, commit ``521eae2``) rebuilt them from a fresh
 clone, byte for byte, and signed them off at the release bars. Every
-target is met. Figures are at SS unless a corner is named.
+target is met but the tile's starting utilization, which the spares tile
+takes from the grade tile (section `Targets and results of 1.2`_). Figures
+are at SS unless a corner is named.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -252,6 +258,8 @@ clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps     
 static IR drop, tile / top        0.5% / 2.5%         0.37% / 2.23%              ``signoff_record_1_3``
 drop estimate, top                at most 2.0%        1.95%                      ``spares_eco_1_3``
 SLVT share, tile / top            at most 35%         3.6% / 14.3%               ``spares_eco_1_3``
+tile starting utilization         58%, within 1       59.6%, missed (the grade   ``tile_x28_first_placement``
+                                  point               tile's floorplan)
 groups, tile / top                about 12 / 20       12 / 20                    ``spares_eco_1_3``
 slice and target registers        within 20 um of a   17.8 / 18.0 um             ``spares_eco_1_3``
                                   group
@@ -333,7 +341,9 @@ The grade's figures are at SS unless a corner is named. ``tile_x28_signoff``
 and ``signoff_record_1_2`` signed off its layouts in the working build with
 ``--record``, and the release run (``release_1_2``, commit ``2d94f84``)
 rebuilt them from a fresh clone, byte for byte, and signed them off at the
-release bars. Every target is met.
+release bars. Every target is met but the tile's starting utilization. The
+grade tile keeps the fixed 1.1 core, in which its cells start at 59.6%, and
+the miss is listed in ``signoff/pending``.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -354,6 +364,8 @@ output hold slack, FF             at least +47.5 ps   +52.3 ps                  
 scan chains                       1.1 lengths and     equal, sixteen chains      ``release_1_2``
                                   inversion
 SLVT share, tile / top            at most 35%         3.7% / 14.6%               ``release_1_2``
+tile starting utilization         58%, within 1       59.6%, missed (66.3%       ``tile_x28_first_placement``
+                                  point               routed)
 channels between tiles            at most 10 um       2.0 um                     ``release_1_2``
 clock taps at the top             within 20 ps        10.8 / 13.9 / 16.2 ps      ``egid_x28_clock_edges``
                                                       (SS / TT / FF)
@@ -449,7 +461,8 @@ modes                             func, shift         both timed at SS, TT, FF  
 outline, tile                     at most 6,581 um2   6,580 um2                  ``signoff_record``
 outline, top                      at most 76,316 um2  76,315 um2                 ``signoff_record_1_1``
 SLVT share                        at most 35%         0% (LVT only)              ``floor_eco``
-tile starting utilization         58%                 58.2% (66.3% routed)       ``clock_insertion``
+tile starting utilization         58%, within 1       58.2% (66.3% routed)       ``clock_insertion``
+                                  point
 channels between tiles            at most 10 um       2.0 um                     ``floor_eco``
 clock taps at the top             within 20 ps        14.0 ps                    ``floor_eco``
 clock insertion delay, all        planned about       365 ps (SS), 227 ps (FF)   ``floor_eco``
