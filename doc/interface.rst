@@ -575,9 +575,9 @@ Where requests meet
        about 512 cycles after the fourth header, the load command is then
        accepted, the three other events are dropped by the timeout one
        after another, and the load copies. Releases 1.0 to 1.5 run the
-       timeout only while a load command is pending, so there ``clu_ready``
-       stays low until a track header or a reset (the release notes,
-       section Known faults).
+       timeout only while a load command is pending, so in that case
+       ``clu_ready`` stays low until a track header or a reset (the release
+       notes, section Known faults).
    * - Oldest events of the two streams differ in bunch-crossing number
      - The older one is dropped, by the half-orbit rule of the specification
        (section Pairing by bunch-crossing number). At exactly half an orbit
