@@ -364,9 +364,9 @@ Score floor
 
 From release 1.1 the high half of memory word 49 of each image, load
 address 99, carries a score floor. With the floor enabled, a cluster whose
-best track scores below it gives a candidate with ``match`` clear and track
-index and score 0, like a cluster with no valid, in-window pair. Write the
-word as follows:
+best track scores below it gives a candidate with ``match`` clear that keeps
+the best track's index and score (releases 1.1 to 1.3 gave track index and
+score 0). Write the word as follows:
 
 ==============================  ==========================================
 to                              write at address 99 (bits 31:0)
@@ -389,7 +389,8 @@ prepare the next ensemble in the other image while events run and load it
 between runs. After a reset the load command alone restores the ensemble.
 Write again any memory word whose high half was accepted at A0 to A2 of the
 reset. While a load waits, a cluster event ahead of it that gets no track
-header for 512 cycles is dropped and counted in ``lost_clu``.
+header for 512 cycles is dropped and counted in ``lost_clu`` (see also
+`Known faults`_).
 
 Test
 ----
@@ -649,13 +650,14 @@ These were not checked, or only in part:
 Release 1.2
 -----------
 
-Release 1.2 adds a faster grade of the block, closed at 891 ps (1.122 GHz,
-28 times the bunch clock) at the same SS corner, with hold met at FF. It has
-the function of release 1.1, score floor included, and the same latency in
-cycles: 373 cycles from an event's last input word to its last candidate,
-332 ns at 891 ps. You can put it in the place of release 1.1 with no change
-at integration. Only the period of ``clk`` changes, and everything in the
-sections above holds for the grade unless this section says otherwise.
+Release 1.2 adds a faster grade of the block, closed at 891 ps (1.122 GHz, 28
+times the bunch clock) at the same SS corner, with hold met at FF. It has the
+function of release 1.1, score floor included, and the same latencies in
+cycles. A full event gives its last candidate 404 cycles after its last input
+word, 360 ns at 891 ps against 388 ns at 960 ps (the specification, section
+Latency and throughput). You can put it in the place of release 1.1 with no
+change at integration. Only the period of ``clk`` changes, and everything in
+the sections above holds for the grade unless this section says otherwise.
 
 The grade is built as two levels of its own, ``egid_x28`` and its tile
 ``egid_tile_x28``, but the modules are still ``egid`` and ``egid_tile``, so
@@ -765,7 +767,7 @@ Each figure names the run under ``runs/`` that gave it.
 ==============================================  ==========================  ==========================
 figure                                          release 1.1 (960 ps)        grade (891 ps)
 ==============================================  ==========================  ==========================
-tile latency, event latency, full event         12, 373, 384 cycles         12, 373, 384 cycles
+tile latency, full event interval               12, 384 cycles              12, 384 cycles
                                                 (``release_1_1``)           (``signoff_record_1_2``)
 mean clock arrival at the port registers,       363.6 / 275.1 / 224.7 ps    364.6 / 275.0 / 223.9 ps
 SS / TT / FF                                    (``signoff_record``)        (``signoff_record_1_2``)
@@ -1119,6 +1121,28 @@ Drop-in for 1.4 and earlier
 Treat ``clk`` as for 1.4, as a sink with the insertion delays of section
 `Clock`_ at every corner. The figures that 1.5 reads against these
 requirements are in its sign-off record (run ``signoff_record_1_5``).
+
+Known faults
+------------
+
+Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
+finished load, with ``trk_valid`` low throughout. Four cluster event headers
+(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
+then offered and held. The four waiting cluster events hold every cluster
+slot, and the timeout runs only while a load command is pending, which it
+never is, since the command is not accepted. ``clu_ready`` therefore stays low
+for good, no event is dropped and ``lost_clu`` never counts. Only a track
+header or a reset moves the cluster stream again.
+
+With these releases, free the stream with a track header or a reset. Your
+controller should not send a load command behind cluster events whose tracks
+will not come. At the end of a run, for example, send the load only after the
+track stream has delivered its events, or reset the block first.
+
+Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
+so a cluster event whose tracks never come is dropped after 512 cycles once it
+holds the cluster stream, whether or not a load command has been accepted (the
+specification, section Pairing by bunch-crossing number).
 
 Known weaknesses
 ----------------

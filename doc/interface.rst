@@ -152,24 +152,35 @@ cycle. You must not assume that ready stays high, or that it rises in a
 particular cycle. It is low in these cases:
 
 - during a reset, from edge A2 to edge R5 (see `Reset`_),
-- when no slot is free for a new event on that stream (see `Event slots`_),
+- when the slot in turn on that stream is still held (see `Event slots`_),
 - on the cluster stream only, from the cycle after a load command is accepted
   until the load's copy has finished (see `Load commands`_).
 
 Event slots
 ~~~~~~~~~~~
 
-Each stream has four event slots. Every event holds one slot from the header
-that opens it, empty events included. A slot is freed after the event's last
-pair has been read from the banks or the cluster buffer, or, for an event that
-the pairing rule or the load timeout drops, once the event is complete on its
-stream. An event that issues no pairs frees its slots shortly after it starts. Ready on
-a stream is high only when a header accepted in that cycle
-would find a free slot. Because a header may also arrive in mid-event and close
-the event, this holds whether or not the current event is complete, so an event
-is received only while some other slot is free. Four events can be held at
-once, but the newest of them pauses as soon as it takes the last free slot,
-until the oldest frees its own. All slots are free after a reset.
+Each stream has four event slots and takes them in turn. Every event holds
+one slot from the header that opens it, empty events included, so a header
+takes the slot of the event four headers before it on that stream. Ready on a
+stream is high only while that slot, the slot in turn, is free. Because a
+header may also arrive in mid-event and close the event, this holds whether
+or not the current event is complete.
+
+A slot is freed after the event's last pair has been read from the banks or
+the cluster buffer, or, for an event that the pairing rule or the timeout
+drops, once the event is complete on its stream. An event that issues no pairs
+frees its slots shortly after it starts. A dropped event's slot is therefore
+taken again only in its turn, after the slots of every older event of the
+stream have been freed. Up to four events can be held at once, and an event
+pauses as soon as its header is taken while the event three headers before it
+still holds its slot, until that slot is freed. All slots are free after a
+reset.
+
+For example, a full event issues its pairs, the next two track events
+are dropped by the pairing rule, and the one after them takes the fourth slot.
+Two slots are then free, yet ``trk_ready`` stays low until the full event
+frees its slot. At one event every 468 cycles the slot in turn is free long
+before the next header needs it.
 
 A configuration packet takes no slot, but it waits behind ``clu_ready`` like
 any other word.
@@ -436,7 +447,7 @@ and is seen only through the candidates.
      - 4 bits each
      - 0
      - Each increments when an event of its stream is dropped by the pairing
-       rule or the load timeout, and stops at 15. Both are copied into every
+       rule or the timeout, and stops at 15. Both are copied into every
        candidate of the next event that is paired, and cleared when it pairs.
    * - Pass-through stages
      - 2 x 256 bits
@@ -524,9 +535,14 @@ Where requests meet
        feeder never writes a slot that is still read. An assertion in the
        register file wrappers checks this. Writes and reads at different
        addresses in one cycle are independent.
-   * - All four slots of a stream taken
-     - Ready on that stream stays low until a slot is freed. The events keep
-       moving, since the oldest event always completes or is dropped.
+   * - Slot in turn of a stream still held
+     - Ready on that stream stays low until that slot is freed, even while
+       other slots are free, and no word is lost (see `Event slots`_). The
+       oldest events of the two streams are compared once both are waiting,
+       and each comparison pairs them or drops one. From release 1.6 a
+       cluster event with no track event waiting is also dropped by the
+       timeout (see the row on a cluster event whose tracks never come), so
+       the cluster stream moves again without a track header.
    * - Configuration write and load copy on the single-port tree memory
      - Never meet. ``clu_ready`` is low from the cycle after a load command
        until its copy ends, and writes accepted before the command are
@@ -546,12 +562,22 @@ Where requests meet
        starts only after the last pair of every earlier event has left the
        tiles, and a cluster closes within four cycles of its last pair. The
        assertion ``floor_waits_for_open_clusters`` in the top checks this.
-   * - Load waits on a cluster event whose tracks never come
-     - When the oldest waiting cluster event ahead of the load has had no
-       track header for 512 consecutive cycles, and no track event is
-       waiting, that cluster event is dropped and counted in ``lost_clu``.
-       Without a waiting load there is no timeout, and the event waits for
-       the next track header.
+   * - Cluster event whose tracks never come, ahead of a load or holding
+       the cluster stream
+     - From release 1.6, a cluster event at the head of its queue, with no
+       track event waiting, is dropped and counted in ``lost_clu`` of the
+       next paired event once it has stayed so for 512 cycles while a load
+       command is pending or while ``clu_ready`` is low. The specification
+       (section Pairing by bunch-crossing number) gives the edges. For
+       example, after a reset and a finished load, with ``trk_valid`` low,
+       four cluster headers of item count 0 take every cluster slot, and a
+       load command is then offered and held. The oldest event is dropped
+       about 512 cycles after the fourth header, the load command is then
+       accepted, the three other events are dropped by the timeout one
+       after another, and the load copies. Releases 1.0 to 1.5 run the
+       timeout only while a load command is pending, so in that case
+       ``clu_ready`` stays low until a track header or a reset (the release
+       notes, section Known faults).
    * - Oldest events of the two streams differ in bunch-crossing number
      - The older one is dropped, by the half-orbit rule of the specification
        (section Pairing by bunch-crossing number). At exactly half an orbit

@@ -136,7 +136,9 @@ adds the change's own. ``scores_eco_1_4`` made its layout and ``signoff_record_1
 signed it off in the working build with ``--record``, and the release run
 (``release_1_4``, commit ``a43484e``, tag ``v1.4``) rebuilt it from a fresh
 clone, byte for byte, and signed it off at the release bars. Every target is
-met. Figures are at SS unless a corner is named.
+met but the tile's starting utilization, which the spares tile takes from
+the grade tile (section `Targets and results of 1.2`_). Figures are at SS
+unless a corner is named.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -165,6 +167,8 @@ scan chains                       1.1 lengths and     equal, sixteen chains     
 clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps      ``signoff_record_1_4``
                                                       (SS / TT / FF)
 static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_4``
+tile starting utilization         58%, within 1       59.6%, missed (the grade   ``tile_x28_first_placement``
+                                  point               tile's floorplan)
 mutants, all / control            26 of 30 / 14 of    29 of 30 / 20 of 20        ``signoff_record_1_4``
                                   20
 ================================  ==================  =========================  ==========================
@@ -228,7 +232,9 @@ spares' own. ``spares_eco_1_3`` made its layouts and ``signoff_record_1_3``
 signed them off in the working build with ``--record``, and the release run
 (``release_1_3``, commit ``521eae2``) rebuilt them from a fresh
 clone, byte for byte, and signed them off at the release bars. Every
-target is met. Figures are at SS unless a corner is named.
+target is met but the tile's starting utilization, which the spares tile
+takes from the grade tile (section `Targets and results of 1.2`_). Figures
+are at SS unless a corner is named.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -252,6 +258,8 @@ clock taps at the top             within 20 ps        11.0 / 14.0 / 16.2 ps     
 static IR drop, tile / top        0.5% / 2.5%         0.37% / 2.23%              ``signoff_record_1_3``
 drop estimate, top                at most 2.0%        1.95%                      ``spares_eco_1_3``
 SLVT share, tile / top            at most 35%         3.6% / 14.3%               ``spares_eco_1_3``
+tile starting utilization         58%, within 1       59.6%, missed (the grade   ``tile_x28_first_placement``
+                                  point               tile's floorplan)
 groups, tile / top                about 12 / 20       12 / 20                    ``spares_eco_1_3``
 slice and target registers        within 20 um of a   17.8 / 18.0 um             ``spares_eco_1_3``
                                   group
@@ -333,7 +341,9 @@ The grade's figures are at SS unless a corner is named. ``tile_x28_signoff``
 and ``signoff_record_1_2`` signed off its layouts in the working build with
 ``--record``, and the release run (``release_1_2``, commit ``2d94f84``)
 rebuilt them from a fresh clone, byte for byte, and signed them off at the
-release bars. Every target is met.
+release bars. Every target is met but the tile's starting utilization. The
+grade tile keeps the fixed 1.1 core, in which its cells start at 59.6%, and
+the miss is listed in ``signoff/pending``.
 
 ================================  ==================  =========================  ==========================
 target                            limit               measured                   run
@@ -354,6 +364,8 @@ output hold slack, FF             at least +47.5 ps   +52.3 ps                  
 scan chains                       1.1 lengths and     equal, sixteen chains      ``release_1_2``
                                   inversion
 SLVT share, tile / top            at most 35%         3.7% / 14.6%               ``release_1_2``
+tile starting utilization         58%, within 1       59.6%, missed (66.3%       ``tile_x28_first_placement``
+                                  point               routed)
 channels between tiles            at most 10 um       2.0 um                     ``release_1_2``
 clock taps at the top             within 20 ps        10.8 / 13.9 / 16.2 ps      ``egid_x28_clock_edges``
                                                       (SS / TT / FF)
@@ -362,7 +374,8 @@ routing, top
 static IR drop, tile              at most 0.5%        0.37%                      ``tile_x28_signoff``
 static IR drop, top               at most 2.5%        2.23%                      ``signoff_record_1_2``
 tile latency                      at most 15 cycles   12                         ``tile_x28_signoff``
-event latency                     at most 410 cycles  373                        ``signoff_record_1_2``
+event latency                     at most 410 cycles  404, a full event          the specification,
+                                                                                 Latency and throughput
 event interval, full events       at most 384 cycles  384                        ``signoff_record_1_2``
 tile cells (estimate)             about 26,000        22,034 at 16 trees         ``tile_x28_signoff``
 top's own cells (estimate)        about 15,000        8,266                      ``signoff_record_1_2``
@@ -448,7 +461,8 @@ modes                             func, shift         both timed at SS, TT, FF  
 outline, tile                     at most 6,581 um2   6,580 um2                  ``signoff_record``
 outline, top                      at most 76,316 um2  76,315 um2                 ``signoff_record_1_1``
 SLVT share                        at most 35%         0% (LVT only)              ``floor_eco``
-tile starting utilization         58%                 58.2% (66.3% routed)       ``clock_insertion``
+tile starting utilization         58%, within 1       58.2% (66.3% routed)       ``clock_insertion``
+                                  point
 channels between tiles            at most 10 um       2.0 um                     ``floor_eco``
 clock taps at the top             within 20 ps        14.0 ps                    ``floor_eco``
 clock insertion delay, all        planned about       365 ps (SS), 227 ps (FF)   ``floor_eco``
@@ -456,7 +470,8 @@ registers                         220 ps
 static IR drop, tile              at most 0.5%        0.36%                      ``signoff_record``
 static IR drop, top               at most 2.5%        2.29%                      ``signoff_record_1_1``
 tile latency                      at most 15 cycles   12                         ``signoff_record``
-event latency                     at most 410 cycles  373                        ``signoff_record_1_1``
+event latency                     at most 410 cycles  404, a full event          the specification,
+                                                                                 Latency and throughput
 event interval, full events       at most 384 cycles  384                        ``signoff_record_1_1``
 tile cells (estimate)             about 26,000        20,636 at 16 trees         ``signoff_record``
 top's own cells (estimate)        about 15,000        8,262                      ``signoff_record_1_1``
@@ -486,3 +501,34 @@ and results of 1.1`_ gives its figures. Release 1.0 is recorded in run
 ``release_1_0`` (commit ``8e9be18``, tag ``v1.0``), which was both the
 closure's clean rebuild and the release run, with its hand-off views in run
 ``handoff_views``.
+
+Known faults
+------------
+
+Cluster stream held for good, releases 1.0 to 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
+finished load, with ``trk_valid`` low throughout. Four cluster event headers
+(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
+then offered and held. The four waiting cluster events hold every cluster
+slot, and these releases run the timeout only while a load command is pending,
+which it never is, since the command is not accepted. ``clu_ready`` therefore
+stays low for good, no event is dropped and ``lost_clu`` never counts. Only a
+track header or a reset moves the cluster stream again.
+
+If you use one of these releases, free the stream with a track header or a
+reset. A controller should not send a load command behind cluster events whose
+tracks will not come. At the end of a run, for example, send the load only
+after the track stream has delivered its events, or reset the block first.
+
+These releases also start the timeout's count one edge later than release
+1.6, at the edge after the one that accepts the load command. A track header
+accepted 511 cycles after that command's edge therefore still pairs, and one
+at 512 does not.
+
+Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
+so in the case above the oldest event is dropped about 512 cycles after the
+fourth header and the load then goes ahead (the specification, section Pairing
+by bunch-crossing number, and the interface description, section Where
+requests meet).

@@ -158,13 +158,32 @@ every candidate word of the paired event and are then cleared, so an event
 reports the events lost between it and the previous paired event in stream
 order.
 
-While a load command waits (see below), a cluster event ahead of it whose
-track header has not arrived for 512 consecutive cycles, with no track event
-waiting, is dropped. The 512 cycles are counted from the later of the load
-command's acceptance and the cluster event reaching the head of its queue, and
-restart whenever a track event is waiting. Such an event is counted as if a
-newer track header had shown the mismatch. The timeout lies above the largest offset between the streams that
-the regionizer produces (see `Latency and throughput`_).
+From release 1.6, a cluster event at the head of its queue, with no track
+event waiting, is dropped once it has stayed so for 512 cycles while a load
+command is pending or while ``clu_ready`` is low. It is counted in
+``lost_clu`` of the next paired event, as if a newer track header had shown
+the mismatch. Cluster events whose tracks never come can therefore hold
+neither a load nor the cluster stream for good. The same drop also happens
+when the track stream stalls for more than 512 cycles while the cluster stream
+is held. The timeout lies above the largest offset between the streams that
+the regionizer produces (see `Latency and throughput`_), so under its rule no
+event that would pair is lost by it. The release notes (section Known faults)
+give the timeout of releases 1.0 to 1.5.
+
+The edges of release 1.6 are these. A header is waiting from the edge after
+the one that accepts it. A comparison of the two oldest events ends at the
+third edge after both are waiting, so a track header that meets a waiting
+cluster event is compared at the fourth edge after its own. A pairing also
+waits until the event paired before it has started. The count starts at the
+latest of the edge at which ``clu_ready`` falls (the edge that accepts a load
+command lowers it), the edge at which the cluster event reaches the head of
+its queue, and the end of the comparison that leaves no track event waiting.
+The cluster event is dropped at the 512th edge after the start, unless a track
+header is accepted at least two edges before that edge. With a cluster event
+waiting at the head, a track header accepted 510 cycles after the edge that
+accepts the load command therefore still pairs, and one at 511 does not. After
+a pairing, a new track header still pairs when accepted up to 514 cycles after
+the pairing header (run ``timeout_edges_1_6``).
 
 Configuration
 -------------
@@ -432,8 +451,25 @@ Latency and throughput
 The regionizer sends every word of an event within 200 cycles of the start
 of the event's 468-cycle period. The event latency, from the last input word
 of an event on either stream to its last candidate word, is at most 410
-cycles under that rule. A full event (128 tracks, 24 clusters) issues 384
-pair cycles, so back-to-back full events leave every 384 cycles.
+cycles under that rule. A full event (128 tracks, 24 clusters) issues its 384
+pair cycles after its last word, and its last candidate leaves 404 cycles
+after that word, 388 ns at 960 ps:
+
+=====================================================  ======
+step                                                   cycles
+=====================================================  ======
+last input word to event start                         1
+issue of the 384 pair cycles, the last at start + 383  383
+bank read and broadcast to the tile inputs             3
+tile, ``TILE_LATENCY``                                 12
+argmax tree                                            3
+running best and candidate register                    2
+total                                                  404
+=====================================================  ======
+
+Back-to-back full events leave every 384 cycles. The workload run of the
+top's bench has no full event, and its largest event latency is 373 cycles
+(run ``function_signoff``).
 
 The tile latency, from a pair at the tile inputs to its score at the outputs,
 is ``TILE_LATENCY`` cycles of ``egid_pkg``, at most 15.
@@ -1157,14 +1193,15 @@ Latency
 ~~~~~~~
 
 The grade keeps the 1.1 latencies in cycles: a tile latency of 12 cycles
-(limit 15), an event latency of 373 cycles (limit 410) and a full event
-every 384 cycles. In time, the event latency falls from 358 ns to 332 ns.
+(limit 15), an event latency of 404 cycles for a full event (limit 410) and
+a full event every 384 cycles. In time, a full event's latency falls from
+388 ns to 360 ns.
 
 One change was held open. If the tile's first placement at 891 ps had left
 the Newton step failing after repair with the SLVT share at its limit, the
 step would have been split into two stages, as an RTL patch applied to a
-copy. The tile latency would then have become 13 cycles and the event
-latency 374, and the top's chains would have gained registers. The first
+copy. The tile latency would then have become 13 cycles and a full event's
+latency 405, and the top's chains would have gained registers. The first
 placement met timing with no failing endpoint and 3.6% SLVT, and the two
 stages of the Newton step kept +35.6 and +30.1 ps (run
 ``tile_x28_first_placement``). The step is not split, and the grade's RTL
