@@ -139,3 +139,35 @@ egid_x28_gated-xcheck-rtl: $(GATED_FUNCTION)/rtl.f
 	  echo "$$run: $$spells of $(GATED_CHECKS) checked pins reported, $$known of them never unknown"; \
 	  test $$spells -eq $(GATED_CHECKS) && test $$known -eq 0 || { echo "$$run: FAIL, some gate did not start unknown"; exit 1; }; \
 	done
+
+# 1.5 RTL, the level's copy without the release 1.6 timeout patch
+GATED_RTL_1_5 := $(GATED_FUNCTION)/rtl_1_5
+GATED_TIMEOUT_PATCH := eco/timeout/rtl.patch
+
+$(GATED_RTL_1_5)/rtl.f: $(GATED_FUNCTION)/rtl.f $(GATED_TIMEOUT_PATCH)
+	$(call gated_copy,rtl_1_5)
+	patch -R -p1 -s -d $(@D) < $(GATED_TIMEOUT_PATCH)
+	! grep -l cluster_held $(@D)/rtl/*.sv
+
+# the design's loadwait run
+GATED_LOADWAIT = $(subst build/egid_x28_gated/source/,$(GATED_SOURCE)/,$(shell python3 -c \
+  "import json; print(' '.join(a for a in json.load(open('$(GATED_DESIGN)'))['bench']['plusargs'] if a.startswith('+test=loadwait ')))"))
+
+# case loadwait on the 1.5 RTL
+# The run must end in BENCH FAIL on mismatched candidates after the case
+# completes, which shows that the case tells 1.5 from 1.6. A run that stops
+# early, on the watchdog or a compile error, fails the target.
+.PHONY: egid_x28_gated-loadwait-1-5
+egid_x28_gated-loadwait-1-5: $(GATED_RTL_1_5)/rtl.f
+	@echo "== egid_x28_gated bench on the 1.5 RTL, run loadwait, must fail on its candidates"
+	@test -n "$(GATED_LOADWAIT)" || { echo "no loadwait run in $(GATED_DESIGN)"; exit 1; }
+	@log=$(GATED_RTL_1_5)/loadwait.log; \
+	$(SIM) -f $(GATED_RTL_1_5)/rtl.f --top egid_tb $(GATED_LOADWAIT) +period_ns=$(GATED_PERIOD) < /dev/null > $$log 2>&1; status=$$?; \
+	mismatches=$$(grep -c '^ERROR cycle [0-9]*: candidate [0-9]* (case line [0-9]*): got ' $$log); \
+	grep -m 1 -A 2 '^ERROR cycle [0-9]*: candidate ' $$log; \
+	grep -E '^loadwait: (case complete|.* checks passed)' $$log; \
+	echo "loadwait on the 1.5 RTL: simulator exit $$status, $$mismatches mismatched candidates, $$(tail -n 1 $$log)"; \
+	grep -qE '^loadwait: case complete after [0-9]+ cycles$$' $$log || { tail -n 20 $$log; echo "FAIL, the bench did not run to its end, see $$log"; exit 1; }; \
+	tail -n 1 $$log | grep -qx 'BENCH FAIL' && test $$mismatches -gt 0 && test $$status -ne 0 \
+	  || { echo "FAIL, loadwait does not fail on its candidates on the 1.5 RTL, see $$log"; exit 1; }; \
+	echo "loadwait on the 1.5 RTL: failed as required"
