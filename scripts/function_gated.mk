@@ -171,3 +171,26 @@ egid_x28_gated-loadwait-1-5: $(GATED_RTL_1_5)/rtl.f
 	tail -n 1 $$log | grep -qx 'BENCH FAIL' && test $$mismatches -gt 0 && test $$status -ne 0 \
 	  || { echo "FAIL, loadwait does not fail on its candidates on the 1.5 RTL, see $$log"; exit 1; }; \
 	echo "loadwait on the 1.5 RTL: failed as required"
+
+# timeout edges on the 1.6 and 1.5 RTL
+# Each case runs on both releases side by side. The bench fails every run,
+# since the cases expect no candidate, so the script reads the candidates
+# and acceptance cycles from the verbose logs and holds each outcome to
+# the one that the documents give.
+TIMEOUT_EDGES := $(GATED_FUNCTION)/timeout_edges
+timeout_edge_sim = $(SIM) -f $(1) --top egid_tb +test=$$run +case=$(TIMEOUT_EDGES)/$$run.txt \
+  +period_ns=$(GATED_PERIOD) +verbose < /dev/null > $(TIMEOUT_EDGES)/$${run}_$(2).log 2>&1
+
+.PHONY: egid_x28_gated-timeout-edges
+egid_x28_gated-timeout-edges: $(GATED_FUNCTION)/rtl.f $(GATED_RTL_1_5)/rtl.f scripts/timeout_edges.py
+	@echo "== egid_x28_gated timeout edges, cases in $(TIMEOUT_EDGES)"
+	@rm -rf $(TIMEOUT_EDGES)
+	@python3 scripts/timeout_edges.py cases --config $(GATED_SOURCE)/tests/cases/top_config.txt --out $(TIMEOUT_EDGES) > /dev/null
+	@runs=$$(python3 scripts/timeout_edges.py runs) || exit 1; \
+	for run in $$runs; do \
+	  echo "== $$run on the 1.6 and 1.5 RTL"; \
+	  $(call timeout_edge_sim,$(GATED_FUNCTION)/rtl.f,1_6) & \
+	  $(call timeout_edge_sim,$(GATED_RTL_1_5)/rtl.f,1_5) & \
+	  wait; \
+	done
+	@python3 scripts/timeout_edges.py compare $(TIMEOUT_EDGES)
