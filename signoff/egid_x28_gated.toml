@@ -1,55 +1,51 @@
-# Release 1.5: the 1.4 top with a clock gate in front of each memory
-# clock pin, added as an ECO on its routed database, with the spares tile
-# as its hardened block. Equivalence compares the gated netlist with the
-# 1.5 RTL synthesized with the grade's settings.
+# Release 1.6: the 1.5 top, whose cluster event timeout also runs while
+# the cluster port's ready is low, as a metal-only change on its routed
+# database with two spare cells, and the spares tile as its hardened block.
+# Equivalence compares the changed netlist with the 1.6 RTL synthesized
+# with the grade's settings.
 include = ["signoff/egid_x28_gated.limits.toml", "signoff/egid_bumps.toml"]
 design = "designs/egid_x28_gated.json"
 
 [files]
 synth = "build/egid_x28_gated/synth.v"
-def = "build/egid_x28_gated/final.def"
-gds = "build/egid_x28_gated/final.gds"
+def = "build/egid_x28_gated/timeout/final.def"
+gds = "build/egid_x28_gated/timeout/final.gds"
 
-# A drop-in for the 1.4 top: every 1.4 cell keeps its place, the ports,
-# pin shapes, pin order and outline stay, and the clock tree keeps its
-# cells, places and sinks, except where the gates stand. Each memory clock
-# pin now hangs on its gate, whose clock input is on the stage above the
-# leaf driver that it replaced; the leaf drivers are removed, and the
-# stages above are resized to carry the gates. Those drivers are listed in
-# signoff/egid_x28_gated_changed_drivers.txt, which the ECO writes and make
-# holds to its record (egid_x28_gated-drivers-check). Base layers, netlist
-# and logic cannot hold, since cells are added.
+# A metal-only change on the 1.5 top: every cell keeps its place, size and
+# orientation, fillers too, and only pins move between nets. The ports, pin
+# shapes, pin order, outline and clock tree stay, and every wire, via and
+# fill shape from V4 up is held. Logic and netlist cannot hold, since the
+# change alters the timeout counter's and the cluster drop's next state.
+# Release 1.5 holds the same against the 1.4 top but for its gates (see
+# runs/signoff_record_1_5.rst, tag v1.5).
 [frozen]
-start = "build/egid_x28_scores/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["clock_memory_u_cluster_buf", "clock_memory_u_track_bank_0", "clock_memory_u_track_bank_1", "clock_memory_u_track_bank_2", "clock_memory_u_track_bank_3", "clock_memory_u_track_bank_4", "clock_memory_u_track_bank_5", "clock_memory_u_track_bank_6", "clock_memory_u_track_bank_7", "clock_memory_u_tree_mem", "clkbuf_1_3__f_clock_column_0_2_net", "clkbuf_1_0__f_clock_column_0_2_net", "clkbuf_1_1__f_clock_column_1_1_net", "clkbuf_1_2__f_clock_column_2_1_net", "clkbuf_1_3__f_clock_column_3_2_net", "clkbuf_1_2__f_clock_column_0_2_net", "clkbuf_1_2__f_clock_column_1_1_net", "clkbuf_1_3__f_clock_column_2_1_net", "u_*.u_*icg.u_cell", "u_*.u_macro"]
-reason = "the memories' clock pins move from their leaf drivers to the new clock gates; the leaf drivers are removed and the drivers of the stages above resized, as the generated list signoff/egid_x28_gated_changed_drivers.txt names"
+start = "build/egid_x28_gated/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "placement", "clock_tree"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
-# The ECO's own targets: 19 gates and no repair cell (none was needed),
-# no cell moved, and only the drivers of the generated list removed (10)
-# or resized (8).
+# The change's own targets: no cell added, removed, moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 19
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
-figure = "cells_removed"
-max = 10
-
-[[goal]]
 figure = "cells_resized"
-max = 8
+max = 0
 
-# The change routes 48 nets of its own: the stages above, the gated clocks,
-# the enables and the test_mode nets. More than twice that would mean that
-# the router moved unrelated wires.
+# The change rewires six nets: the two spares' inputs from their tie nets,
+# the pending signal, the cluster ready, and its two new nets. More than
+# twice that would mean that the router moved unrelated wires.
 [[goal]]
 figure = "nets_rerouted"
-max = 96
+max = 12
 
 [[mode]]
 name = "func"

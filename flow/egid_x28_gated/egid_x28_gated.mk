@@ -9,6 +9,11 @@ GATED_SOURCE := $(GATED)/source
 GATED_PATCHES := $(sort $(wildcard eco/gated/*.patch)) $(sort $(wildcard eco/timeout/*.patch))
 GATED_FLOW := flow/egid_x28_gated
 
+# Release 1.6 is a metal-only change on the routed 1.5 top, in a folder of
+# its own, so that the 1.5 layout stays buildable beside it.
+TIMEOUT := $(GATED)/timeout
+TIMEOUT_FLOW := $(GATED_FLOW)/timeout
+
 $(GATED_SOURCE)/source.digest: $(FLOOR_PATCHES) $(SCORES_PATCHES) $(GATED_PATCHES) $(FLOOR_ORIGINALS) FORCE
 	$(digest)
 
@@ -97,11 +102,12 @@ $(GATED)/final.gds: $(GATED)/final.odb flow/egid/gds.py $(BUILD)/klayout.lyt $(S
 egid_x28_gated-gates: $(GATED)/gates.odb
 egid_x28_gated-route: $(GATED)/route.odb
 egid_x28_gated-final: $(GATED)/final.odb
-egid_x28_gated-gds: $(GATED)/final.gds
+egid_x28_gated-gds: $(GATED)/final.gds $(TIMEOUT)/final.gds
 
-# the whole sign-off of the 1.5 top, which reads the spares tile's run
+# the whole sign-off of the level, the 1.6 top, which reads the spares
+# tile's run
 .PHONY: egid_x28_gated-signoff
-egid_x28_gated-signoff: $(GATED)/final.gds $(GATED)/synth.v $(SPARES_TILE_VIEW_FILES)
+egid_x28_gated-signoff: $(TIMEOUT)/final.gds $(GATED)/synth.v $(SPARES_TILE_VIEW_FILES)
 	signoff run signoff/egid_x28_gated.toml --out $(BUILD)/signoff/egid_x28_gated -j 4 $(SIGNOFF_OPTIONS)
 
 # memory paths before and after the change, for the ECO's record
@@ -152,16 +158,15 @@ release-1.5-check: $(GATED)/final.odb runs/release_1_5_def.sha256
 # low, made as a metal-only change on the routed 1.5 top with spare cells.
 # The stages are those of release 1.4's change: move the table's pins, cut
 # the moved pins' old branches, route the new branches on M2 to M4, and
-# finish.
-TIMEOUT := $(GATED)/timeout
-TIMEOUT_FLOW := $(GATED_FLOW)/timeout
+# finish. Routing has a script of its own, which holds the old nets' new
+# branches to M2 to M4 too.
 TIMEOUT_COMMON := flow/common.tcl $(TIMEOUT_FLOW)/config.tcl $(GATED_SETTINGS) $(PNR_TIMING_HOOK) \
   $(PNR_STAGE_HOOK) tools/tools.mk $(egid_x28_spares_LEF_FILES) $(egid_x28_spares_LIB_FILES)
 $(TIMEOUT)/%: private LEVEL := egid_x28_gated/timeout
 $(TIMEOUT)/%: private LEF_FILES = $(egid_x28_spares_LEF_FILES)
 $(TIMEOUT)/%: private LIB_FILES = $(egid_x28_spares_LIB_FILES)
 $(TIMEOUT)/%: private FAST_LIB_FILES = $(egid_x28_spares_FAST_LIB_FILES)
-$(TIMEOUT)/%: private STAGE_SCRIPT = $(SCORES_FLOW)/$(STAGE).tcl
+$(TIMEOUT)/%: private STAGE_SCRIPT = $(firstword $(wildcard $(TIMEOUT_FLOW)/$(STAGE).tcl) $(SCORES_FLOW)/$(STAGE).tcl)
 $(TIMEOUT)/%: export ECO_HOOK := $(PNR_ECO_HOOK)
 
 $(TIMEOUT)/connect.digest: $(GATED)/final.odb $(SCORES_FLOW)/connect.tcl $(TIMEOUT_FLOW)/pins.txt $(TIMEOUT_COMMON) FORCE
@@ -178,7 +183,7 @@ $(TIMEOUT)/cut.def: $(TIMEOUT)/connect.odb $(SCORES_FLOW)/cut_branches.py $(egid
 	  --report $(TIMEOUT)/cut_branches.txt 2>&1 | tee $(TIMEOUT)/cut.log
 	mv $@.new $@
 
-$(TIMEOUT)/route.digest: $(TIMEOUT)/cut.def $(SCORES_FLOW)/route.tcl $(PNR_ECO_HOOK) tools/eco.mk $(TIMEOUT_COMMON) FORCE
+$(TIMEOUT)/route.digest: $(TIMEOUT)/cut.def $(TIMEOUT_FLOW)/route.tcl $(PNR_ECO_HOOK) tools/eco.mk $(TIMEOUT_COMMON) FORCE
 	$(digest)
 
 $(TIMEOUT)/route.odb: STAGE := route
@@ -206,3 +211,32 @@ egid_x28_gated-timeout-cut: $(TIMEOUT)/cut.def
 egid_x28_gated-timeout-route: $(TIMEOUT)/route.odb
 egid_x28_gated-timeout-final: $(TIMEOUT)/final.odb
 egid_x28_gated-timeout-gds: $(TIMEOUT)/final.gds
+
+# timing of every pin of the change's nets, on the 1.5 top and on the
+# change, and the change's routing against the 1.5 top's
+$(TIMEOUT)/routing_changes.txt: $(TIMEOUT)/final.odb scripts/compare_routing.py
+	python3 scripts/compare_routing.py $(GATED)/final.def $(TIMEOUT)/final.def --held "$(SCORES_HELD_LAYERS)" --out $@
+
+$(TIMEOUT)/touched_pins.txt: $(TIMEOUT)/routing_changes.txt
+	awk '/^net / { sub(":", "", $$2); print $$2 }' $< | grep -v '^$$' > $@.nets
+	python3 -c "import re,sys; nets=set(open('$@.nets').read().split()); text=open('$(TIMEOUT)/final.def').read(); \
+	  body=text[text.index('\nNETS '):text.index('END NETS')]; \
+	  [print(inst.replace('\\\\', '') + '/' + pin) for m in re.finditer(r'\n\s*- (\S+)((?:(?!\n\s*- ).)*)', body, re.S) \
+	   if m.group(1) in nets for inst, pin in re.findall(r'\(\s*(\S+)\s+(\S+)\s*\)', m.group(2).split('+')[0])]" > $@
+	rm $@.nets
+
+define timeout_touched
+$(TIMEOUT)/touched_$(1).txt: $(2) $(TIMEOUT)/touched_pins.txt $(SCORES_TOUCHED_INPUTS)
+	@echo "== egid_x28_gated/timeout pins of the change's nets on $(2)"
+	env LEVEL=egid_x28_gated LEVEL_BUILD=$(TIMEOUT) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  LEF_FILES="$(egid_x28_spares_LEF_FILES)" LIB_FILES="$(egid_x28_spares_LIB_FILES)" \
+	  FAST_LIB_FILES="$(egid_x28_spares_FAST_LIB_FILES)" DONT_USE="$(DONT_USE)" TIMING_HOOK=$(PNR_TIMING_HOOK) \
+	  STAGE_HOOK=$(PNR_STAGE_HOOK) DB=$(2) PINS=$(TIMEOUT)/touched_pins.txt OUT=$$@ \
+	  $(PNR) $(SCORES_FLOW)/touched.tcl > $(TIMEOUT)/touched_$(1).log 2>&1 || { tail -n 5 $(TIMEOUT)/touched_$(1).log; exit 1; }
+	@cat $$@
+endef
+$(eval $(call timeout_touched,1_5,$(GATED)/final.odb))
+$(eval $(call timeout_touched,1_6,$(TIMEOUT)/final.odb))
+
+.PHONY: egid_x28_gated-timeout-touched
+egid_x28_gated-timeout-touched: $(TIMEOUT)/touched_1_5.txt $(TIMEOUT)/touched_1_6.txt
