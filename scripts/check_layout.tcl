@@ -17,13 +17,73 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set failures 0
 
+# Read the open items of this level and stage from signoff/pending. Rows
+# whose key starts with check_layout. are this script's, as
+# check_layout.LEVEL.STAGE.ITEM followed by the reason. Rows of other keys
+# belong to the sign-off command or to other scripts.
+set stages {floorplan place final}
+set pending {}
+set open_items {}
+if {[file exists signoff/pending]} {
+  if {[catch {
+    set channel [open signoff/pending]
+    set text [read $channel]
+    close $channel
+  } problem]} {
+    puts "FAIL pending: signoff/pending cannot be read ($problem)"
+    exit 1
+  }
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {![string match check_layout.* $line]} continue
+    if {![regexp {^check_layout\.(\w+)\.(\w+)\.(\w+)\s+(\S.*)$} $line -> row_level row_stage item reason] ||
+        ![file exists flow/$row_level/config.tcl] || $row_stage ni $stages} {
+      puts "FAIL pending: row '$line' is not check_layout.LEVEL.STAGE.ITEM of a known level and stage, with a reason"
+      incr failures
+      continue
+    }
+    if {$row_level ne $level || $row_stage ne $stage} continue
+    if {[dict exists $pending $item]} {
+      puts "FAIL pending: check_layout.$level.$stage.$item listed twice"
+      incr failures
+    }
+    dict set pending $item $reason
+  }
+}
+
+# A failed item that signoff/pending lists is printed as open and does not
+# count as a failure.
 proc result {name passed detail} {
   if {$passed} {
     puts "PASS $name: $detail"
+  } elseif {[dict exists $::pending $name]} {
+    puts "OPEN $name: $detail (check_layout.$::level.$::stage.$name in signoff/pending: [dict get $::pending $name])"
+    dict set ::open_items $name 1
   } else {
     puts "FAIL $name: $detail"
     incr ::failures
   }
+}
+
+# Fail on every pending row under which nothing failed, since a row that
+# is met must be removed, and end with the verdict.
+proc finish {} {
+  foreach name [dict keys $::pending] {
+    if {![dict exists $::open_items $name]} {
+      puts "FAIL pending: nothing fails under check_layout.$::level.$::stage.$name, so its row must be removed"
+      incr ::failures
+    }
+  }
+  if {$::failures} {
+    puts "layout check: $::failures failed"
+    exit 1
+  }
+  if {[dict size $::open_items]} {
+    puts "layout check: passed with [dict size $::open_items] open in signoff/pending"
+  } else {
+    puts "layout check: all passed"
+  }
+  exit 0
 }
 
 proc microns {value} {
@@ -388,8 +448,4 @@ foreach net [$block getNets] {
 result routing_layers [expr {![llength [lsort -unique $high]]}] \
   "signals $signal_layers, clock $clock_layers, limit $top_layer, supplies up to $top_supply_layer [lsort -unique $high]"
 
-if {$failures} {
-  puts "layout check: $failures failed"
-  exit 1
-}
-puts "layout check: all passed"
+finish

@@ -419,9 +419,4 @@ foreach net [$block getNets] {
 result routing_layers [expr {![llength [lsort -unique $high]]}] \
   "signals $signal_layers, clock $clock_layers, limit $top_layer, supplies up to $top_supply_layer [lsort -unique $high]"
 
-if {$failures} {
-  puts "layout check: $failures failed"
-  exit 1
-}
-puts "layout check: all passed"
-exit 0
+finish
