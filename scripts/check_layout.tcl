@@ -107,13 +107,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [inst_area $inst]}]
 }
 set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-if {$stage eq "floorplan" && [info exists core_size]} {
-  # A core of fixed size takes what the cells need, so long as placement
-  # keeps its room.
-  set passed [expr {$utilization <= $max_place_utilization}]
-  result utilization $passed [format "%.1f %% at the floorplan in a fixed core, at most %.1f %%" \
-    [expr {100 * $utilization}] [expr {100 * $max_place_utilization}]]
-} elseif {$stage eq "floorplan"} {
+if {$stage eq "floorplan"} {
   set passed [expr {abs($utilization - $core_utilization) <= 0.01}]
   result utilization $passed [format "%.1f %% at the floorplan, target %.1f %%" \
     [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
