@@ -83,10 +83,12 @@ level_cells = $(or $($(1)_CELLS),$(BUILD)/cells/asap7_lvt.v)
 
 # Rewrite a stage's digest only when the content of its inputs or its
 # settings changes, so that a stage is redone on content and not on dates.
+# Each make writes its own scratch file, since CI's groups can judge the
+# same digest at once and one would remove the other's.
 define digest
 @mkdir -p $(@D)
-@{ echo '$(DIGEST_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F) changed"; fi
+@scratch=$$(mktemp $@.XXXXXX) && { echo '$(DIGEST_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$scratch && \
+  if cmp -s $$scratch $@; then rm $$scratch; else mv $$scratch $@; echo "$(@F) changed"; fi
 endef
 
 # Run a layout stage of a level and keep its log. A level may name scripts
