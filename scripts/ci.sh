@@ -125,8 +125,10 @@ function_1_1() {
 }
 
 # The 1.0 tile through placement with its layout check, equivalence and
-# early sign-off, then its routing, final check and scan shift, and the
-# top through placement on the routed tile's views with the same checks.
+# early sign-off, then its routing, final check and scan shift, the top
+# through placement on the routed tile's views with the same checks, and
+# sign-off's early check of the 1.1 top, whose ECO layout CI does not
+# build, on its synthesized netlist.
 layout_1_0() {
   check tile_place make egid_tile-place
   check tile_layout_check make egid_tile-check
@@ -139,6 +141,9 @@ layout_1_0() {
   check top_layout_check make egid-check
   check top_equivalence make egid-equiv
   check top_early make egid-early
+  check floor_synth make egid_floor-synth
+  check floor_early signoff run signoff/egid_floor.toml --early build/egid_floor/synth.v \
+    --out build/ci/signoff_floor_early -j "$THREADS"
 }
 
 # The grade's tile through placement with the same checks, then routed for
@@ -146,7 +151,9 @@ layout_1_0() {
 # synthesized netlist the 1.4 base sources must give again. The
 # spares tile is then made on the routed grade tile, and both spares levels
 # get sign-off's early check: the tile on its placed groups, the top, whose
-# 1.2 layout CI does not route, on its synthesized netlist.
+# 1.2 layout CI does not route, on its synthesized netlist. The 1.4 and 1.5
+# tops, whose ECO layouts CI does not build either, get it on their own
+# synthesized netlists, with the spares tile's views.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check
@@ -164,6 +171,12 @@ layout_x28() {
     --out build/ci/signoff_tile_x28_spares_early -j "$THREADS"
   check top_x28_spares_early signoff run signoff/egid_x28_spares.toml --early build/egid_x28/synth.v \
     --out build/ci/signoff_x28_spares_early -j "$THREADS"
+  check scores_synth make egid_x28_scores-synth
+  check scores_early signoff run signoff/egid_x28_scores.toml --early build/egid_x28_scores/synth.v \
+    --out build/ci/signoff_x28_scores_early -j "$THREADS"
+  check gated_synth make egid_x28_gated-synth
+  check gated_early signoff run signoff/egid_x28_gated.toml --early build/egid_x28_gated/synth.v \
+    --out build/ci/signoff_x28_gated_early -j "$THREADS"
 }
 
 # groups side by side
