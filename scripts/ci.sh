@@ -97,10 +97,10 @@ function_1_0() {
 # Release 1.1's patched model and cases, and the function checks of 1.1,
 # of the grade, which reads 1.1's patched RTL for its top, and of the
 # spares levels, then release 1.4's model, cases, function checks and
-# four-state reset check, and release 1.5's function checks, its bench runs
-# with the clock gate checker, the checker's runs on broken gates and its
-# four-state reset check. The mutants come last, to run mostly after those
-# of the 1.0 group.
+# four-state reset check, the model and cases of the 1.6 patches, and
+# release 1.5's function checks, its bench runs with the clock gate checker,
+# the checker's runs on broken gates and its four-state reset check. The
+# mutants come last, to run mostly after those of the 1.0 group.
 function_1_1() {
   check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
   check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
@@ -116,6 +116,8 @@ function_1_1() {
   check signoff_x28_scores_function signoff run signoff/egid_x28_scores.toml --only lock,design,bench \
     --out build/ci/signoff_x28_scores_function
   check scores_xcheck make egid_x28_scores-xcheck-rtl
+  check timeout_model_tests python3 -m unittest discover -s build/egid_x28_gated/source/model -p 'test_*.py'
+  check timeout_cases_current bash -c 'cd build/egid_x28_gated/source && python3 model/gen_cases.py --check'
   check signoff_x28_gated_function signoff run signoff/egid_x28_gated.toml --only lock,design,bench \
     --out build/ci/signoff_x28_gated_function
   check gated_bench_rtl make egid_x28_gated-bench-rtl
