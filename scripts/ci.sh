@@ -97,10 +97,10 @@ function_1_0() {
 # Release 1.1's patched model and cases, and the function checks of 1.1,
 # of the grade, which reads 1.1's patched RTL for its top, and of the
 # spares levels, then release 1.4's model, cases, function checks and
-# four-state reset check, and release 1.5's function checks, its bench runs
-# with the clock gate checker, the checker's runs on broken gates and its
-# four-state reset check. The mutants come last, to run mostly after those
-# of the 1.0 group.
+# four-state reset check, the model and cases of the 1.6 patches, and
+# release 1.5's function checks, its bench runs with the clock gate checker,
+# the checker's runs on broken gates and its four-state reset check. The
+# mutants come last, to run mostly after those of the 1.0 group.
 function_1_1() {
   check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
   check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
@@ -116,6 +116,8 @@ function_1_1() {
   check signoff_x28_scores_function signoff run signoff/egid_x28_scores.toml --only lock,design,bench \
     --out build/ci/signoff_x28_scores_function
   check scores_xcheck make egid_x28_scores-xcheck-rtl
+  check timeout_model_tests python3 -m unittest discover -s build/egid_x28_gated/source/model -p 'test_*.py'
+  check timeout_cases_current bash -c 'cd build/egid_x28_gated/source && python3 model/gen_cases.py --check'
   check signoff_x28_gated_function signoff run signoff/egid_x28_gated.toml --only lock,design,bench \
     --out build/ci/signoff_x28_gated_function
   check gated_bench_rtl make egid_x28_gated-bench-rtl
@@ -125,8 +127,10 @@ function_1_1() {
 }
 
 # The 1.0 tile through placement with its layout check, equivalence and
-# early sign-off, then its routing, final check and scan shift, and the
-# top through placement on the routed tile's views with the same checks.
+# early sign-off, then its routing, final check and scan shift, the top
+# through placement on the routed tile's views with the same checks, and
+# sign-off's early check of the 1.1 top, whose ECO layout CI does not
+# build, on its synthesized netlist.
 layout_1_0() {
   check tile_place make egid_tile-place
   check tile_layout_check make egid_tile-check
@@ -139,6 +143,9 @@ layout_1_0() {
   check top_layout_check make egid-check
   check top_equivalence make egid-equiv
   check top_early make egid-early
+  check floor_synth make egid_floor-synth
+  check floor_early signoff run signoff/egid_floor.toml --early build/egid_floor/synth.v \
+    --out build/ci/signoff_floor_early -j "$THREADS"
 }
 
 # The grade's tile through placement with the same checks, then routed for
@@ -146,7 +153,9 @@ layout_1_0() {
 # synthesized netlist the 1.4 base sources must give again. The
 # spares tile is then made on the routed grade tile, and both spares levels
 # get sign-off's early check: the tile on its placed groups, the top, whose
-# 1.2 layout CI does not route, on its synthesized netlist.
+# 1.2 layout CI does not route, on its synthesized netlist. The 1.4 and 1.5
+# tops, whose ECO layouts CI does not build either, get it on their own
+# synthesized netlists, with the spares tile's views.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check
@@ -164,6 +173,12 @@ layout_x28() {
     --out build/ci/signoff_tile_x28_spares_early -j "$THREADS"
   check top_x28_spares_early signoff run signoff/egid_x28_spares.toml --early build/egid_x28/synth.v \
     --out build/ci/signoff_x28_spares_early -j "$THREADS"
+  check scores_synth make egid_x28_scores-synth
+  check scores_early signoff run signoff/egid_x28_scores.toml --early build/egid_x28_scores/synth.v \
+    --out build/ci/signoff_x28_scores_early -j "$THREADS"
+  check gated_synth make egid_x28_gated-synth
+  check gated_early signoff run signoff/egid_x28_gated.toml --early build/egid_x28_gated/synth.v \
+    --out build/ci/signoff_x28_gated_early -j "$THREADS"
 }
 
 # groups side by side
