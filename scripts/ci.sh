@@ -97,10 +97,12 @@ function_1_0() {
 # Release 1.1's patched model and cases, and the function checks of 1.1,
 # of the grade, which reads 1.1's patched RTL for its top, and of the
 # spares levels, then release 1.4's model, cases, function checks and
-# four-state reset check, the model and cases of the 1.6 patches, and
-# release 1.5's function checks, its bench runs with the clock gate checker,
-# the checker's runs on broken gates and its four-state reset check. The
-# mutants come last, to run mostly after those of the 1.0 group.
+# four-state reset check, and the level of releases 1.5 and 1.6: its model
+# and cases, its function checks, its bench runs with the clock gate
+# checker, the checker's runs on broken gates, its four-state reset check,
+# the committed case loadwait against its generator, loadwait failing on
+# the 1.5 RTL, and the timeout's edges on both releases. The mutants come
+# last, to run mostly after those of the 1.0 group.
 function_1_1() {
   check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
   check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
@@ -123,6 +125,9 @@ function_1_1() {
   check gated_bench_rtl make egid_x28_gated-bench-rtl
   check gated_checker_fails make egid_x28_gated-checker-fails
   check gated_xcheck make egid_x28_gated-xcheck-rtl
+  check gated_loadwait_committed cmp tests/cases/top_loadwait.txt build/egid_x28_gated/source/tests/cases/top_loadwait.txt
+  check gated_loadwait_1_5 make egid_x28_gated-loadwait-1-5
+  check gated_timeout_edges make egid_x28_gated-timeout-edges
   check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
 }
 
