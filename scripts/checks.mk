@@ -74,13 +74,14 @@ release-1.0-check: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb runs/rel
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_0_def.sha256
 
 # Rebuild the tile, the 1.0 top, the release 1.1 ECO top, both levels of
-# the 1.122 GHz grade, both spares levels of release 1.3 and the change of
-# release 1.4 to GDS, hold the 1.0 to 1.3 routed DEFs to their releases,
-# run the project's own checks, and sign off the tile, the 1.1 top, both
-# grade levels, both spares levels and the 1.4 top. Independent steps run
-# side by side, each at its own pinned thread count. A top's sign-off reads
-# its tile's run, and the clock checks of the grade, of the spares top and
-# of the 1.4 top read the parasitics of the tops' runs, so these come last.
+# the 1.122 GHz grade, both spares levels of release 1.3 and the changes of
+# releases 1.4, 1.5 and 1.6 to GDS, hold the 1.0 to 1.5 routed DEFs to
+# their releases, run the project's own checks, and sign off the tile, the
+# 1.1 top, both grade levels, both spares levels, the 1.4 top and the 1.6
+# top. Independent steps run side by side, each at its own pinned thread
+# count. A top's sign-off reads its tile's run, and the clock checks of the
+# grade, of the spares top and of the later tops read the parasitics of the
+# tops' runs, so these come last.
 .PHONY: signoff
 signoff:
 	$(MAKE) egid_tile-gds egid_tile-final-check egid_tile-shift release-1.0-check
@@ -92,6 +93,8 @@ signoff:
 	$(MAKE) egid_x28_scores-gds
 	$(MAKE) release-1.3-check
 	$(MAKE) release-1.4-check
+	$(MAKE) egid_x28_gated-final
+	$(MAKE) release-1.5-check
 	$(MAKE) egid_x28_gated-gds egid_x28_gated-synth
 	$(MAKE) -j 5 -O egid_floor-signoff egid_x28-signoff egid_x28_spares-signoff egid_x28_scores-signoff \
 	  egid_x28_gated-signoff
