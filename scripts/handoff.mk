@@ -47,7 +47,12 @@ egid_x28_FROM := egid_x28
 egid_tile_x28_spares_FROM := egid_tile_x28_spares
 egid_x28_spares_FROM := egid_x28_spares
 egid_x28_scores_FROM := egid_x28_scores
-egid_x28_gated_FROM := egid_x28_gated
+egid_x28_gated_FROM := egid_x28_gated/timeout
+
+# The sign-off run of each level, named by the level, which the 1.6 top's
+# layout folder is not.
+egid_x28_gated_SIGNOFF_FROM := egid_x28_gated
+handoff_run = $(or $($(1)_SIGNOFF_FROM),$($(1)_FROM))
 
 # A spares level keeps the constraints of the grade level that it starts
 # from.
@@ -183,11 +188,11 @@ $(HANDOFF)/$(1)/$(1)_physical.v $(HANDOFF)/$(1)/$(1)_scan.txt &: $(BUILD)/$($(1)
 # Parasitics come from the sign-off run, which must be whole, must be of
 # this layout and must have judged exactly the files that go out.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) &: \
-    $(BUILD)/signoff/$($(1)_FROM)/report.json scripts/check_signoff_run.py
+    $(BUILD)/signoff/$(call handoff_run,$(1))/report.json scripts/check_signoff_run.py
 	@mkdir -p $$(@D)
 	python3 scripts/check_signoff_run.py $$< --layout $(BUILD)/$($(1)_FROM)
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(BUILD)/signoff/$($(1)_FROM)/parasitics/$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef || exit 1; \
+	  cp $(BUILD)/signoff/$(call handoff_run,$(1))/parasitics/$$$$corner.spef $$(@D)/$(1)_$$$$corner.spef || exit 1; \
 	done
 
 # Read back the abstract against the routed layout's pins and outline.
@@ -265,12 +270,12 @@ $(HANDOFF_LOGS)/egid_x28_scores/lef_pins_1_3.rpt: $(HANDOFF)/egid_x28_scores/egi
 	  --out $@.log
 	mv $@.log $@
 
-# Release 1.5 keeps the 1.4 top's spares, unused by its ECO, so its
-# inventory is 1.4's. Its abstract pins and outline must equal 1.4's as
-# well as 1.1's.
-$(HANDOFF)/egid_x28_gated/egid_x28_gated_spares.txt: $(BUILD)/egid_x28_gated/final.odb
+# The level's inventory is that of the 1.6 change, which uses two spares
+# of group 5 beside the two of 1.4; release 1.5's ECO used none. Its
+# abstract pins and outline must equal 1.4's as well as 1.1's.
+$(HANDOFF)/egid_x28_gated/egid_x28_gated_spares.txt: $(BUILD)/egid_x28_gated/timeout/final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/egid_x28_scores/spares.txt $@
+	cp $(BUILD)/egid_x28_gated/timeout/spares.txt $@
 
 egid_x28_gated_HANDOFF_VIEWS += $(HANDOFF)/egid_x28_gated/egid_x28_gated_spares.txt
 
@@ -301,6 +306,25 @@ $(SCORES_GDS_LAYERS): $(HANDOFF)/egid_x28_scores/egid_x28_scores.gds $(HANDOFF)/
 	mv $@.log $@
 
 egid_x28_scores_HANDOFF_VIEWS += $(SCORES_GDS_LAYERS)
+
+# The 1.6 change against the routed 1.5 top, layer by layer, from the
+# level's two GDS files: only M1 to M4 and their vias may differ.
+TIMEOUT_GDS_LAYERS := $(HANDOFF)/egid_x28_gated/egid_x28_gated_layers.txt
+$(TIMEOUT_GDS_LAYERS): $(HANDOFF)/egid_x28_gated/egid_x28_gated.gds $(BUILD)/egid_x28_gated/final.gds \
+    scripts/compare_gds_layers.py $(BUILD)/klayout.lyt $$(X28_GDS_FILES) $(BUILD)/egid_tile_x28_spares/final.gds
+	@echo "== egid_x28_gated GDS against the routed 1.5 top, layer by layer"
+	@mkdir -p $(HANDOFF_LOGS)/egid_x28_gated
+	python3 scripts/compare_gds_layers.py $(BUILD)/egid_x28_gated/final.gds $< \
+	  --tech $(BUILD)/klayout.lyt --cells $(X28_GDS_FILES) $(BUILD)/egid_tile_x28_spares/final.gds --out $@.log \
+	  > $(HANDOFF_LOGS)/egid_x28_gated/gds_layers.log 2>&1 || { cat $(HANDOFF_LOGS)/egid_x28_gated/gds_layers.log; exit 1; }
+	@cat $(HANDOFF_LOGS)/egid_x28_gated/gds_layers.log
+	@differ="$$(sed -n 's/^layers that differ: //p' $@.log | sed 's/ ([0-9/]*)//g; s/,//g')"; \
+	  for layer in $$differ; do \
+	    case " $(SCORES_ALLOWED_LAYERS) " in *" $$layer "*) ;; *) echo "handoff: layer $$layer differs from 1.5"; exit 1;; esac; \
+	  done
+	mv $@.log $@
+
+egid_x28_gated_HANDOFF_VIEWS += $(TIMEOUT_GDS_LAYERS)
 HANDOFF_REPORTS += $(HANDOFF_LOGS)/egid_x28_scores/lef_pins_1_3.rpt
 
 # The delivered constraints are plain SDC, one file for each mode and
@@ -342,7 +366,7 @@ $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(call handoff_sdc_level,$(1))_$
 	@echo "== $(1) $(2) constraints at $(3), plain"
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/$(1)
 	env TOP=$$(call level_top,$(1)) MODE=$(2) CORNER=$(3) SDC=$$< HELPER=$(SDC_HELPER) $$(call handoff_session,$(1),$(2),$(3)) \
-	  SPEF_SOURCE=$(BUILD)/signoff/$($(1)_FROM)/parasitics/$(3).spef OUT=$$@ \
+	  SPEF_SOURCE=$(BUILD)/signoff/$(call handoff_run,$(1))/parasitics/$(3).spef OUT=$$@ \
 	  openroad -threads $$(HANDOFF_THREADS) -exit -no_init -no_splash scripts/plain_sdc.tcl \
 	  > $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log 2>&1 || { tail -n 20 $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log; exit 1; }
 	@tail -n 1 $(HANDOFF_LOGS)/$(1)/plain_$(2)_$(3).log
