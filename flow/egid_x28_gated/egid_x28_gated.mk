@@ -240,3 +240,13 @@ $(eval $(call timeout_touched,1_6,$(TIMEOUT)/final.odb))
 
 .PHONY: egid_x28_gated-timeout-touched
 egid_x28_gated-timeout-touched: $(TIMEOUT)/touched_1_5.txt $(TIMEOUT)/touched_1_6.txt
+
+# a picture of the change's window with the cut and added wires marked
+$(TIMEOUT)/change.png: $(TIMEOUT)/routing_changes.txt scripts/change_picture.py $(TIMEOUT_FLOW)/pins.txt
+	python3 scripts/change_picture.py --def $(TIMEOUT)/final.def --lef $(egid_x28_spares_LEF_FILES) --changes $< \
+	  --mark $$(awk '!/^#/ && NF { print $$1 }' $(TIMEOUT_FLOW)/pins.txt | sort -u) \
+	  --title "egid_x28_gated, release 1.6: the change's window (run timeout_eco_1_6)" --scale 60 --out $(TIMEOUT)/change.svg
+	convert -font DejaVu-Sans $(TIMEOUT)/change.svg $@
+
+.PHONY: egid_x28_gated-timeout-picture
+egid_x28_gated-timeout-picture: $(TIMEOUT)/change.png
