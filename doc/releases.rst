@@ -44,8 +44,7 @@ which keeps every 1.4 cell in its place: the gates take the place of the
 memories' ten leaf clock buffers, and eight drivers of the stages above
 are resized (the integration notes, section Release 1.5). The level is
 ``egid_x28_gated``, with the RTL change as a patch in ``eco/gated/`` and the
-ECO's stages in ``flow/egid_x28_gated/``. The README, section Release 1.5,
-gives its targets against the measured results.
+ECO's stages in ``flow/egid_x28_gated/``.
 
 What changed in 1.5
 ~~~~~~~~~~~~~~~~~~~
@@ -75,13 +74,64 @@ What changed in 1.5
 - The README is the block owner's page again, and the history of the
   releases moved here.
 
+Targets and results of 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 keeps every target of the grade at 891 ps and of 1.4 (sections
+Targets and results of 1.2 to 1.4), and adds the power goal and the
+change's own. ``gated_eco_1_5`` made its layout and ``signoff_record_1_5``
+signed it off in the working build with ``--record``, and the release run
+(``release_1_5``, commit ``3a898a9``, tag ``v1.5``) rebuilt it from a fresh
+clone, byte for byte, and signed it off at the release bars. Every target is
+met but the tile's starting utilization, which the 1.3 spares tile takes
+from the grade tile of 1.2 (section `Targets and results of 1.2`_). Figures
+are at SS unless a corner is named.
+
+================================  ==================  =========================  ==========================
+target                            limit               measured                   run
+================================  ==================  =========================  ==========================
+power on the workload run         at most 190 mW      170.89 mW (1.4:            ``power_1_5``
+                                                      220.35 mW)
+clock, 1.5 top (setup, hold)      891 ps, slack >= 0  +58.6 ps, +12.7 ps (FF)    ``signoff_record_1_5``
+clock, flat over both levels      891 ps, slack >= 0  +53.1 ps, +11.6 ps (FF)    ``gated_eco_1_5``
+clock at each macro pin           within 3 ps of 1.4  within 2.5 ps, midway      ``gated_eco_1_5``
+                                  at SS and FF        between early and late
+hold into the memories, FF        slack >= 0          +6.5 ps (1.4: +7.7 ps)     ``gated_eco_1_5``
+frozen against the 1.4 top:       unchanged but the   held                       ``signoff_record_1_5``
+ports, pins, order, outline,      listed drivers,
+placement, clock tree             gates and memories
+cells added, moved, removed,      19 + repair, 0,     19, 0, 10, 8               ``signoff_record_1_5``
+resized                           the list's 18
+nets rerouted                     at most twice the   77                         ``signoff_record_1_5``
+                                  change's own (96)
+equivalence with the 1.5 RTL      proved              passed                     ``signoff_record_1_5``
+clock gate checker on broken      fails               fails on each              ``gated_function_1_5``
+gates
+mutants, all / control            26 of 30 / 14 of    30 of 30 / 20 of 20 with   ``gated_function_1_5``
+                                  20                  the checker (29 of 30 /
+                                                      20 of 20 by the bench
+                                                      alone)
+port registers' clock, SS / TT    within 5 ps of      -1.8 / -0.3 / +0.8 ps      ``release_1_5``
+/ FF, against 1.1                 363.6 / 275.1 /     (registers' mean +0.8 /
+                                  224.7 ps            -0.1 / -0.6 ps)
+output hold slack, FF             at least +47.5 ps   +52.2 ps                   ``signoff_record_1_5``
+scan chains                       1.1 lengths and     equal lengths, sixteen     ``gated_eco_1_5``
+                                  inversion           chains
+static IR drop, top               at most 2.5%        1.85%                      ``signoff_record_1_5``
+tile starting utilization         58%, within 1       59.6%, missed (the grade   ``tile_x28_first_placement``
+                                  point               tile's floorplan)
+================================  ==================  =========================  ==========================
+
 Release run of 1.5
 ~~~~~~~~~~~~~~~~~~
 
 Release 1.5 is recorded in run ``release_1_5`` (commit ``3a898a9``, tag
-``v1.5``): ``make signoff`` on a fresh clone signed off all eight levels
-with ``--release`` in 79 minutes, and held the 1.0 to 1.4 routed DEFs to
-their releases.
+``v1.5``), with its hand-off in run ``handoff_1_5``: ``make signoff`` on a
+fresh clone signed off all eight levels with ``--release`` in 79 minutes,
+and held the 1.0 to 1.4 routed DEFs to their releases. The level's sign-off
+configuration of 1.5, frozen against the routed 1.4 top with the gates and
+the listed drivers excepted, stands at that tag. The level's configuration
+now judges release 1.6.
 
 Release 1.4
 -----------
