@@ -5,13 +5,19 @@ egid is released as levels that stand side by side in one repository. A
 release adds one level or two and leaves every earlier one as it was: the
 earlier sources and scripts still build, make holds their routed DEFs to
 those of their releases byte for byte, and ``make signoff`` signs them off
-again beside the new one. The releases are given here newest first, and each
-run named below is recorded under ``runs/``.
+again beside the new one. Release 1.6 adds no level. It is a change of the
+1.5 top within the level ``egid_x28_gated``, whose sign-off now judges 1.6,
+and the 1.5 layout is built and held to its release beside it. The releases
+are given here newest first, and each run named below is recorded under
+``runs/``.
 
 =======  ==========================  ======  =========================  ===============
 release  levels                      clock   made as                    release run,
                                                                         commit, tag
 =======  ==========================  ======  =========================  ===============
+1.6      ``egid_x28_gated``          891 ps  a metal-only change on     ``@REL_RUN@``,
+                                             the routed 1.5 top         ``@REL_COMMIT@``,
+                                                                        ``v1.6``
 1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``,
                                              routed 1.4 top             ``3a898a9``,
                                                                         ``v1.5``
@@ -31,6 +37,96 @@ release  levels                      clock   made as                    release 
                                              frozen RTL                 ``8e9be18``,
                                                                         ``v1.0``
 =======  ==========================  ======  =========================  ===============
+
+Release 1.6
+-----------
+
+Release 1.6 mends the cluster event timeout. A cluster event at the head of
+its queue, with no track event waiting, is now dropped after 512 cycles
+while ``clu_ready`` is low as well as while a load command is pending, so
+cluster events whose tracks never come can hold neither a load nor the
+cluster stream for good (the specification, section Pairing by
+bunch-crossing number, and section `Known faults`_ below). Every other
+function at the ports is 1.5's. It is made as a metal-only change on the
+routed 1.5 top with two spare cells, and only M1 to M4 and their vias
+change (the integration notes, section Release 1.6). The RTL and model
+changes are patches in ``eco/timeout/``, applied after those of 1.5, and the
+change's pin table and settings are in ``flow/egid_x28_gated/timeout/``.
+The 1.5 layout is built in ``build/egid_x28_gated/`` and 1.6's in
+``build/egid_x28_gated/timeout/``. The README, section Release 1.6, gives
+its targets against the measured results.
+
+What changed in 1.6
+~~~~~~~~~~~~~~~~~~~
+
+- The scheduler's timeout runs while a load command is pending or while
+  ``clu_ready`` is low (``eco/timeout/rtl.patch``), and the reference model
+  follows it (``eco/timeout/model.patch``). Every earlier case comes out of
+  the 1.6 model unchanged.
+- A new top case, ``loadwait``, holds a load command behind four cluster
+  events whose tracks never come. The 1.6 model writes it, and it is
+  committed in ``tests/cases/`` with its generator named in its first line.
+  It fails on the 1.5 RTL with 24 mismatched candidates (run
+  ``timeout_edges_1_6``). In the design's list of at most twelve bench runs
+  it takes the place of the stall run, which stays in the extra bench with
+  the clock gate checker.
+- The change on the routed 1.5 top runs release 1.4's stages, which connect
+  the pins of a table, cut each moved pin's old branch and finish, with a
+  routing stage of its own (run ``timeout_eco_1_6``). An inverter and a
+  NAND2 of spare group 5 build the enable ``load_pending | ~clu_ready`` for
+  the scheduler's timeout gate. Six pins move and six nets change. The
+  routing stage holds every changed net to M2 to M4, since 1.4's held only
+  the new nets, and the router then put a new branch of an old net on V4
+  and M5.
+- Sign-off's configuration of the level holds the 1.6 top to the routed 1.5
+  top, with its base layers and every wire and via from V4 up, no cell
+  added, removed, moved or resized and at most 12 nets rerouted.
+  Equivalence compares the changed netlist with the 1.6 RTL.
+- ``make signoff`` holds the routed 1.5 DEF to the 1.5 release before the
+  change runs, and signs off 1.6 at the level. The level's layout checks
+  read the 1.6 top, and its own checks add the change's routing against
+  1.5's, the timing of every pin of the change's nets on both tops, case
+  ``loadwait`` on the 1.5 RTL and the timeout's edges on both RTLs (run
+  ``timeout_edges_1_6``).
+- ``make handoff`` writes the level's views from the 1.6 top, with its spare
+  inventory and a layer-by-layer comparison of its GDS with 1.5's.
+- CI runs sign-off's early check of the 1.1, 1.4 and 1.6 tops on their
+  synthesized netlists, the 1.6 model's tests and case check, the committed
+  case ``loadwait`` against its generator, ``loadwait`` on the 1.5 RTL and
+  the timeout's edges. The layout check holds a tile's fixed core to 58%
+  within one point at the floorplan and reads ``signoff/pending``. It prints
+  a listed miss as ``OPEN`` and fails on a row under which nothing fails.
+
+Targets and results of 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 keeps every target of 1.5 (section `Targets and results of
+1.5`_) and adds the change's own, and the README's table gives both
+against the measured results. The change's layout run (``timeout_eco_1_6``)
+moved six pins and used two spares, four of the top's 360 with 1.4's two.
+Its cut removed 12 wire, via and patch statements and its route added 65,
+with no rule marker, wiring fault or antenna violation. The layout tool's
+extraction gives this timing at the pins of the change's six nets, and over
+the whole top in the functional mode:
+
+=======================================  ==========  ==========
+figure                                   1.5 top     1.6 top
+=======================================  ==========  ==========
+worst setup slack at the pins, SS        +134.5 ps   +99.4 ps
+worst hold slack at the pins, FF         +47.6 ps    +52.0 ps
+worst slew at the pins, SS               54.1 ps     87.2 ps
+worst setup slack of the top, SS         +16.0 ps    +14.4 ps
+worst hold slack of the top, FF          +3.4 ps     +5.7 ps
+=======================================  ==========  ==========
+
+Release run of 1.6
+~~~~~~~~~~~~~~~~~~
+
+Release 1.6 is recorded in run ``@REL_RUN@`` (commit ``@REL_COMMIT@``, tag
+``v1.6``): ``make signoff`` on a fresh clone signed off all eight levels
+with ``--release`` in @REL_MIN@ minutes, the 1.6 top in the place of the
+1.5 top, and held the 1.0 to 1.5 routed DEFs to their releases. Release 1.6
+closes the fault of section `Known faults`_ (the design review, row 42).
 
 Release 1.5
 -----------
@@ -581,4 +677,5 @@ Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
 so in the case above the oldest event is dropped about 512 cycles after the
 fourth header and the load then goes ahead (the specification, section Pairing
 by bunch-crossing number, and the interface description, section Where
-requests meet).
+requests meet). Case ``loadwait`` of the top's bench runs this case and fails
+on release 1.5 (the design review, row 42).
