@@ -1082,12 +1082,14 @@ gated clocks, the enables and the ``test_mode`` nets. No 1.4 cell moves
 Views of 1.5
 ~~~~~~~~~~~~
 
-``make handoff`` writes the 1.5 top's views under
+At tag ``v1.5``, ``make handoff`` writes the 1.5 top's views under
 ``build/handoff/egid_x28_gated/`` as it does the 1.4 top's: GDS, abstract
 LEF, Liberty at SS, TT and FF, netlists, SPEF, constraints by mode and
 corner, the scan chains and the spare inventory, which is 1.4's, since the
 ECO used no spare. The abstract is checked against 1.4's and 1.1's, and the
-chains against 1.1's (run ``handoff_1_5``). The module is ``egid``.
+chains against 1.1's (run ``handoff_1_5``). The module is ``egid``. From
+release 1.6 on, that folder holds the 1.6 top's views (see `Views of
+1.6`_).
 
 Drop-in for 1.4 and earlier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1121,6 +1123,119 @@ Drop-in for 1.4 and earlier
 Treat ``clk`` as for 1.4, as a sink with the insertion delays of section
 `Clock`_ at every corner. The figures that 1.5 reads against these
 requirements are in its sign-off record (run ``signoff_record_1_5``).
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5 with the cluster event timeout mended, made in
+the metal layers alone on the routed 1.5 top. Its level is still
+``egid_x28_gated``, its module ``egid`` and its hardened block the 1.3
+spares tile. Sections Release 1.2 to Release 1.5 hold for it unless
+this section says otherwise.
+
+Release 1.6 is a drop-in for 1.5 and for 1.1. The ports, the abstract, the
+pin order, the outline, the scan chains, the clock tree, the cells and
+their placement are those of 1.5, and so are the latency and the
+throughput. Only the timeout rule changes at the ports.
+
+Cluster timeout of 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+A cluster event at the head of its queue, with no track event waiting, is
+dropped and counted in ``lost_clu`` of the next paired event once it has
+stayed so for 512 cycles while a load command is pending or while
+``clu_ready`` is low. Releases 1.0 to 1.5 ran the timeout only while a load
+command was pending. The specification (section Pairing by bunch-crossing
+number) gives the edges. Your controller sees three differences:
+
+- Cluster events whose tracks never come no longer hold ``clu_ready`` low
+  for good. In the case of section `Known faults`_, the oldest event is
+  dropped about 512 cycles after the fourth header, the held load command
+  is then accepted, and the other three events are dropped one after
+  another.
+- A track stream that stalls for more than 512 cycles while the cluster
+  stream is held loses the cluster event at the head, where 1.5 waited for
+  its tracks. No event is lost this way while the streams keep within the
+  regionizer's offsets.
+- The count starts one edge earlier. With a cluster event waiting at the
+  head, a track header accepted 510 cycles after the edge that accepts a
+  load command still pairs, and one at 511 does not, where 1.5 paired it
+  (run ``timeout_edges_1_6``).
+
+Your images and the software that reads the candidates need no change.
+
+Scan patterns of 1.6
+~~~~~~~~~~~~~~~~~~~~
+
+The timeout counter and the cluster drop now also depend on the cluster
+feeder's ready register, through two spare gates, so generate the chip's
+scan patterns of that cone again from the 1.6 netlist. Release 1.6 adds no
+register, and the sixteen chains, their 1.1 lengths and their inversion are
+unchanged, so your shift tests stay as they are.
+
+Masks of 1.6
+~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, and no filler is touched. Two
+spares of group 5, ``spare_g05_inv_0`` and ``spare_g05_nand2_1``, are
+connected, six pins move and six nets change
+(``flow/egid_x28_gated/timeout/pins.txt``). Only M1 to M4 and the vias V1
+to V3 change, and every wire and via from V4 up is that of 1.5. The GDS
+layers that differ from those of the routed 1.5 top are M1, V1, M2, V2, M3,
+V3 and M4, and every cell, the tiles and every other layer are equal (run
+``timeout_eco_1_6``). New wire lies on M2 to M4 only, so M1 differs by the
+landing pads of added and removed V1 vias.
+
+Views of 1.6
+~~~~~~~~~~~~
+
+``make handoff`` writes the 1.6 top's views under
+``build/handoff/egid_x28_gated/``, in the place of 1.5's, as it did 1.5's.
+They come from the 1.6 layout in ``build/egid_x28_gated/timeout/``, and the
+parasitics from the level's sign-off run. The spare inventory
+(``egid_x28_gated_spares.txt``) marks 4 of the top's 360 spares used, 1.4's
+AO22 and buffer of group 18 and 1.6's inverter and NAND2 of group 5, and
+356 free. The hand-off compares the 1.6 GDS with the routed 1.5 top's layer
+by layer and stops if a layer other than M1 to M4 and V1 to V3 differs. The
+comparison goes out with the views as ``egid_x28_gated_layers.txt``. The
+abstract is checked against 1.4's and 1.1's, and the chains against 1.1's.
+
+Drop-in for 1.5 and earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Same as release 1.5
+     - Held by
+   * - Both outlines, and every signal pin at its layer, shape, place and
+       order, with the M9 supply straps, so the abstract's pins equal
+       1.5's and 1.1's
+     - Sign-off check ``frozen`` (ports, pins, pin order, outline) against
+       the routed 1.5 top, and the hand-off's comparison of the abstract's
+       pins with 1.4's and 1.1's
+   * - Every cell in its place and size, the base layers, the clock tree,
+       and every wire and via of V4, M5 to M9 and Pad
+     - Sign-off check ``frozen`` (placement, base layers, clock tree and
+       its layers list), with no cell added, removed, moved or resized and
+       at most 12 nets rerouted, the change's routing comparison with 1.5
+       (``make egid_x28_gated-timeout-touched``), and the hand-off's GDS
+       comparison with 1.5
+   * - The 1.5 top that the change starts from
+     - ``make release-1.5-check``, which holds the rebuilt 1.5 DEF to that
+       of the 1.5 release run
+   * - Sixteen scan chains, each with its 1.1 ports, length and inversion
+     - ``make egid_x28_gated-scan-shift``
+   * - Mean clock arrival at the port registers within 5 ps of 363.6, 275.1
+       and 224.7 ps at SS, TT and FF, output hold slack at FF at least
+       +47.5 ps, and the taps within 20 ps of each other
+     - ``make egid_x28_gated-clock-latency``
+   * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
+     - Sign-off checks of the port budgets
+
+Treat ``clk`` as for 1.5. The figures that 1.6 reads against these
+requirements are in its sign-off record (run ``@SO_RUN@``).
 
 Known faults
 ------------
