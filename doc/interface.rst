@@ -19,6 +19,11 @@ is seen at the pins: every port, word and cycle is that of release 1.4, and
 ``test_mode``, which already holds the tiles' clock gates open, now holds the
 memories' gates open too.
 
+Release 1.6 changes what you see at the pins only by the cluster event
+timeout, which also runs while ``clu_ready`` is low (see the row on a cluster
+event whose tracks never come in `Where requests meet`_). Every other port,
+word and cycle is that of release 1.5.
+
 Top ports
 ---------
 

@@ -34,6 +34,11 @@ is used (see `Memories`_, `Memory clock gates`_ and `Power`_). It changes
 nothing at the ports, and it was made as an ECO on the routed top of
 release 1.4.
 
+Release 1.6 lets the cluster event timeout run while ``clu_ready`` is low as
+well as while a load command is pending (see `Pairing by bunch-crossing
+number`_). It was made in the metal layers alone on the routed top of
+release 1.5, with two of its spare cells.
+
 Streams and words
 -----------------
 
