@@ -17,7 +17,8 @@ replaced the mask with the present function, scores below the floor, and
 rows 32 to 34 carry over to it. Rows 36 to 40 come from the same check of
 the release 1.5 change, a clock gate in front of each memory clock pin made
 as an ECO on the routed 1.4 top, and row 41 is a case found during that
-ECO, handled the same way. Every fix is now part of the specification or
+ECO, handled the same way. Row 42 is a case found after release 1.5 in the
+rule of row 13, handled the same way and mended by release 1.6. Every fix is now part of the specification or
 of the interface document, or, for the grade, its spares, 1.4 and 1.5, of
 their level settings, their sign-off configurations and the integration
 notes.
@@ -158,6 +159,9 @@ or check last passed.
      - high
      - While a load waits, a cluster event ahead of it with no track header
        for 512 cycles, and no track event waiting, is dropped and counted.
+       A load command held behind four such events is never pending, so
+       from release 1.6 the timeout also runs while ``clu_ready`` is low
+       (row 42).
      - Top bench run ``config``
      - passed, run ``release_1_0``
    * - 14
@@ -597,3 +601,21 @@ or check last passed.
        run ``gated_eco_1_5``. Two leaf buffers of the stage above bank 0
        arrive 5.6 and 5.7 ps early at SS, because that driver cannot grow
        (the integration notes, section Known weaknesses)
+   * - 42
+     - After a reset and a finished load, with ``trk_valid`` low, four
+       cluster event headers of item count 0 are accepted and take every
+       cluster slot, and a load command is then offered and held. The
+       timeout of row 13 runs only while a load command is pending, which
+       it never is, since the command is not accepted, so ``clu_ready``
+       stays low for good in releases 1.0 to 1.5.
+     - high
+     - From release 1.6 the timeout also runs while ``clu_ready`` is low,
+       so the oldest event is dropped about 512 cycles after the fourth
+       header and the load then goes ahead. Made in metal on the routed 1.5 top
+       with two spare cells.
+     - Top bench run ``loadwait``, which must fail on the 1.5 RTL (``make
+       egid_x28_gated-loadwait-1-5``), and the timeout's edges on the 1.6
+       and 1.5 RTL (``make egid_x28_gated-timeout-edges``)
+     - passed, run ``timeout_edges_1_6`` (16 of 16 edges as expected,
+       ``loadwait`` failing on the 1.5 RTL with 24 mismatched candidates),
+       and run ``@SO_RUN@`` (``loadwait`` on the 1.6 RTL)
