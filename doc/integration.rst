@@ -1357,16 +1357,20 @@ Spares and metal-only changes
   near the east band, where the pass-through's second stage stands, or the
   die's east end, where the farthest register lies 90.8 um from a group. A
   change there needs long new wires on M1 to M4 (run ``spares_eco_1_3``).
-- The 1.4 change's table names instances and nets that synthesis and
-  repair named (``net3550``, ``rebuffer3550``, ``_10283_``). A rebuild
-  that named them otherwise would stop the change's first stage, which
-  checks every row's 1.3 net, rather than rewire the wrong pins (run
-  ``scores_cut_1_4``).
+- The tables of the 1.4 and 1.6 changes name instances and nets that
+  synthesis and repair named (``net3550``, ``rebuffer3550`` and
+  ``_10283_`` in 1.4, ``_07356_``, ``net3473`` and ``_12277_`` in 1.6). A
+  rebuild that named them otherwise would stop the change's first stage,
+  which checks every row's net in the layout that it starts from, rather
+  than rewire the wrong pins (runs ``scores_cut_1_4`` and
+  ``timeout_eco_1_6``).
 - The plan kept a splice of new branches into held special wires for a
   router that redraws held shapes. The 1.4 change did not need it, and the
   flow has no such stage, so a later change whose router redraws a held
   shape fails the routing comparison and sign-off's frozen check (run
-  ``scores_eco_1_4``).
+  ``scores_eco_1_4``). The 1.6 change met this with its first table and
+  now holds every changed net to M2 to M4 instead, which serves only while
+  those nets have no wire above M3 (run ``timeout_eco_1_6``).
 - The cut of a moved pin's branch reads the DEF's routing statements of
   the forms that the router writes, and stops with an error on any other
   (run ``scores_eco_1_4``).
