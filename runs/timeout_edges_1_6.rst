@@ -84,4 +84,4 @@ resets. The timeout while ``clu_ready`` is low with no load command accepted
 (four waiting cluster events holding every slot) is run only by case
 ``top_loadwait``, which checks its candidates but not its edges. The runs
 stand outside the design's bench list and sign-off, since each one ends in
-BENCH FAIL by design, and CI does not run the target.
+BENCH FAIL by design. CI runs the target in its function group.

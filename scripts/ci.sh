@@ -66,7 +66,7 @@ group_died() {
 
 # prelude: the libraries, cell models and KLayout technology of every level,
 # the patched 1.1 sources, which the ECO's checks and the grade's top read,
-# and the patched 1.4 and 1.5 sources
+# and the patched 1.4 sources and those of the level of 1.5 and 1.6
 cat >"$log_dir/inputs.mk" <<'EOF'
 .PHONY: ci-inputs
 ci-inputs: $(foreach corner,SS TT FF,$(call x28_view_libs,$(corner))) \
@@ -158,9 +158,9 @@ layout_1_0() {
 # synthesized netlist the 1.4 base sources must give again. The
 # spares tile is then made on the routed grade tile, and both spares levels
 # get sign-off's early check: the tile on its placed groups, the top, whose
-# 1.2 layout CI does not route, on its synthesized netlist. The 1.4 and 1.5
-# tops, whose ECO layouts CI does not build either, get it on their own
-# synthesized netlists, with the spares tile's views.
+# 1.2 layout CI does not route, on its synthesized netlist. The 1.4 top and
+# the level of 1.5 and 1.6, whose ECO layouts CI does not build either, get
+# it on their own synthesized netlists, with the spares tile's views.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check

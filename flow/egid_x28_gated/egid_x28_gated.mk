@@ -34,8 +34,8 @@ $(GATED_SOURCE)/done: $(GATED_SOURCE)/source.digest
 egid_x28_gated-source: $(GATED_SOURCE)/done
 
 # synthesis
-# The 1.5 RTL, synthesized with the grade's settings, is what sign-off's
-# equivalence check compares with the gated netlist.
+# The level's RTL, that of 1.6, synthesized with the grade's settings, is
+# what sign-off's equivalence check compares with the changed netlist.
 GATED_RTL = $(egid_floor_RTL:$(FLOOR_SOURCE)/%=$(GATED_SOURCE)/%)
 $(GATED_RTL): $(GATED_SOURCE)/done ;
 
