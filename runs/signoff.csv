@@ -95,9 +95,9 @@ egid_x28_gated,max_delays_ns,0.48
 egid_x28_gated,period_ns,0.891
 egid_x28_gated,power_mw,170.892
 egid_x28_gated,setup_slack_ns,0.058567
-egid_x28_gated,synth_cells,8341
+egid_x28_gated,synth_cells,8338
 egid_x28_gated,timed_endpoints,18508
-egid_x28_gated,wire_length_um,286251
+egid_x28_gated,wire_length_um,286291
 egid_x28_scores,bench_event_cycles,384
 egid_x28_scores,bench_event_latency_cycles,373
 egid_x28_scores,cell_area_um2,2519.25
