@@ -618,4 +618,4 @@ or check last passed.
        and 1.5 RTL (``make egid_x28_gated-timeout-edges``)
      - passed, run ``timeout_edges_1_6`` (16 of 16 edges as expected,
        ``loadwait`` failing on the 1.5 RTL with 24 mismatched candidates),
-       and run ``@SO_RUN@`` (``loadwait`` on the 1.6 RTL)
+       and run ``signoff_record_1_6`` (``loadwait`` on the 1.6 RTL)

@@ -1235,7 +1235,7 @@ Drop-in for 1.5 and earlier
      - Sign-off checks of the port budgets
 
 Treat ``clk`` as for 1.5. The figures that 1.6 reads against these
-requirements are in its sign-off record (run ``@SO_RUN@``).
+requirements are in its sign-off record (run ``signoff_record_1_6``).
 
 Known faults
 ------------

@@ -1446,7 +1446,7 @@ as they are. Each names the run under ``runs/`` that shows it.
 - In the 1.6 level's bench, case ``loadwait`` takes the place of the stall
   run in the design's list of at most twelve. The stall run stays in the
   extra bench with the clock gate checker, which sign-off does not count at
-  a release (run ``@SO_RUN@``).
+  a release (run ``signoff_record_1_6``).
 - The timeout's edges are measured on the RTL only, with a load command
   pending. The timeout while ``clu_ready`` is low with no load command
   accepted is run only by case ``loadwait``, which checks its candidates but
