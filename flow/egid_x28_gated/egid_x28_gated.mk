@@ -250,3 +250,10 @@ $(TIMEOUT)/change.png: $(TIMEOUT)/routing_changes.txt scripts/change_picture.py 
 
 .PHONY: egid_x28_gated-timeout-picture
 egid_x28_gated-timeout-picture: $(TIMEOUT)/change.png
+
+# A later change on the routed 1.6 top must start from the released 1.6
+# layout, whose DEF digest runs/release_1_6_def.sha256 keeps.
+.PHONY: release-1.6-check
+release-1.6-check: $(TIMEOUT)/final.odb runs/release_1_6_def.sha256
+	@echo "== routed 1.6 DEF against the 1.6 release"
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_6_def.sha256
