@@ -15,8 +15,8 @@ are given here newest first, and each run named below is recorded under
 release  levels                      clock   made as                    release run,
                                                                         commit, tag
 =======  ==========================  ======  =========================  ===============
-1.6      ``egid_x28_gated``          891 ps  a metal-only change on     ``@REL_RUN@``,
-                                             the routed 1.5 top         ``@REL_COMMIT@``,
+1.6      ``egid_x28_gated``          891 ps  a metal-only change on     ``release_1_6``,
+                                             the routed 1.5 top         ``67e6394``,
                                                                         ``v1.6``
 1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``,
                                              routed 1.4 top             ``3a898a9``,
@@ -122,9 +122,9 @@ worst hold slack of the top, FF          +3.4 ps     +5.7 ps
 Release run of 1.6
 ~~~~~~~~~~~~~~~~~~
 
-Release 1.6 is recorded in run ``@REL_RUN@`` (commit ``@REL_COMMIT@``, tag
+Release 1.6 is recorded in run ``release_1_6`` (commit ``67e6394``, tag
 ``v1.6``): ``make signoff`` on a fresh clone signed off all eight levels
-with ``--release`` in @REL_MIN@ minutes, the 1.6 top in the place of the
+with ``--release`` in 152 minutes, the 1.6 top in the place of the
 1.5 top, and held the 1.0 to 1.5 routed DEFs to their releases. Release 1.6
 closes the fault of section `Known faults`_ (the design review, row 42).
 
