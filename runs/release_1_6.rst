@@ -54,7 +54,7 @@ releases
                                             output hold +52.2 ps at FF
 1.6 chains against 1.1, and shift           equal lengths and inversion,
                                             ``SHIFT PASS`` through all sixteen
-1.5 ECO's drivers and fillers              equal to their records
+1.5 ECO's drivers and fillers               equal to their records
 bench with the clock gate checker           13 of 13 passed, ``loadwait`` and
                                             the stall run among them
 checker on broken gates                     failed as required on each of three

@@ -82,4 +82,5 @@ gated_eco_1_5             egid_x28_gated        route       +16.0   0      +3.4 
 signoff_record_1_5        egid_x28_gated        sign-off    +58.6   0      +44.8            0    2525.3
 timeout_eco_1_6           egid_x28_gated        route       +14.4   0      +5.7   0         0    2525.3
 signoff_record_1_6        egid_x28_gated        sign-off    +58.6   0      +44.8            0    2525.3
+release_1_6               egid_x28_gated        sign-off    +58.6   0      +44.8            0    2525.3
 ========================  ====================  ==========  ======  =====  =====  ========  ===  ======
