@@ -272,3 +272,4 @@ include scripts/checks_gated.mk
 
 # Releases 1.1.1 to 1.4.1: the cluster timeout of 1.6 on the earlier tops
 include flow/timeout/timeout.mk
+include scripts/checks_timeout.mk

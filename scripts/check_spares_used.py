@@ -9,16 +9,18 @@ import sys
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("inventory", help="the inventory that the change's finish stage writes")
-    parser.add_argument("--pins", required=True, help="the change's pin table")
+    parser.add_argument("--pins", required=True, nargs="+",
+                        help="the change's pin table, and those of earlier changes on the same top")
     parser.add_argument("--start", required=True, help="the inventory of the level that the change starts from")
     parser.add_argument("--prefix", default="spare_")
     args = parser.parse_args()
 
     expected = set()
-    for line in open(args.pins):
-        words = line.split()
-        if words and not words[0].startswith("#") and words[0].startswith(args.prefix):
-            expected.add(words[0])
+    for table in args.pins:
+        for line in open(table):
+            words = line.split()
+            if words and not words[0].startswith("#") and words[0].startswith(args.prefix):
+                expected.add(words[0])
 
     start = {line.split()[0] for line in open(args.start) if line.strip() and not line.startswith("#")}
     used = set()

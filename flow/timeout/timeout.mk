@@ -116,7 +116,7 @@ $(1)-touched: $(2)/touched_before.txt $(2)/touched_after.txt
 $(2)/change.png: $(2)/routing_changes.txt scripts/change_picture.py $(3)/pins.txt
 	python3 scripts/change_picture.py --def $(2)/final.def --lef $$($(5)_LEF_FILES) --changes $$< \
 	  --mark $$$$(awk '!/^#/ && NF { print $$$$1 }' $(3)/pins.txt | sort -u) \
-	  --title "$(1), release $(11): the change's window (run timeout_eco_1_x)" --scale 60 --out $(2)/change.svg
+	  --title "$(1), release $(11): the change's window (run timeout_mends)" --scale 60 --out $(2)/change.svg
 	convert -font DejaVu-Sans $(2)/change.svg $$@
 
 .PHONY: $(1)-picture
