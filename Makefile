@@ -269,6 +269,7 @@ include scripts/checks_scores.mk
 include flow/egid_x28_gated/egid_x28_gated.mk
 include scripts/function_gated.mk
 include scripts/checks_gated.mk
+include scripts/function_timeout.mk
 
 # Releases 1.1.1 to 1.4.1: the cluster timeout of 1.6 on the earlier tops
 include flow/timeout/timeout.mk

@@ -10,13 +10,18 @@ import sys
 OFFSETS = {"a": range(509, 514), "b": range(513, 516)}
 
 # The last offset at which the late track header still pairs, as the
-# specification and the release notes give it.
+# specification and the release notes give it, for the timeout that also
+# runs while the cluster stream is held and for the one that runs only
+# ahead of a load.
 LAST_PAIRING = {
-    ("a", "1.6"): 510,
-    ("a", "1.5"): 511,
-    ("b", "1.6"): 514,
-    ("b", "1.5"): 514,
+    ("a", "held"): 510,
+    ("a", "load"): 511,
+    ("b", "held"): 514,
+    ("b", "load"): 514,
 }
+RULES = ("held", "load")
+
+# releases compared by default, with their rules in that order
 RELEASES = ("1.6", "1.5")
 
 # The configuration case's first lines write images 0 and 1 and load image 0.
@@ -37,8 +42,8 @@ def log_name(variant, offset, release):
     return f"{run_name(variant, offset)}_{release.replace('.', '_')}.log"
 
 
-def expected(variant, offset, release):
-    return "paired" if offset <= LAST_PAIRING[(variant, release)] else "dropped"
+def expected(variant, offset, rule):
+    return "paired" if offset <= LAST_PAIRING[(variant, rule)] else "dropped"
 
 
 def config_prefix(path):
@@ -177,8 +182,8 @@ def compare(args):
     misses = 0
     for variant, offsets in OFFSETS.items():
         for offset in offsets:
-            for release in RELEASES:
-                want = expected(variant, offset, release)
+            for release, rule in zip(args.releases, RULES):
+                want = expected(variant, offset, rule)
                 got, reason = outcome(args.logs / log_name(variant, offset, release), variant, offset)
                 result = "ok" if got == want else "MISS"
                 if got != want:
@@ -204,7 +209,9 @@ def main():
     runs = commands.add_parser("runs", help="list the run names")
     runs.set_defaults(action=list_runs)
     logs = commands.add_parser("compare", help="compare the bench logs with the expected outcomes")
-    logs.add_argument("logs", type=pathlib.Path, help="folder of NAME_1_6.log and NAME_1_5.log")
+    logs.add_argument("logs", type=pathlib.Path, help="folder of NAME_RELEASE.log, dots in RELEASE as underscores")
+    logs.add_argument("--releases", nargs=2, default=RELEASES, metavar=("HELD", "LOAD"),
+                      help="the release with the held-stream timeout and the one without it")
     logs.set_defaults(action=compare)
     args = parser.parse_args()
     sys.exit(args.action(args))
