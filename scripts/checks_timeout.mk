@@ -118,3 +118,13 @@ egid_x28_scores_timeout-spares-check: $(SCORES)/timeout/final.odb scripts/check_
 	@echo "== egid_x28_scores_timeout spares used"
 	python3 scripts/check_spares_used.py $(SCORES)/timeout/spares.txt --pins flow/egid_x28_scores/timeout/pins.txt $(SCORES_FLOW)/pins.txt \
 	  --start $(SCORES)/spares.txt
+
+# the function checks of each change: case loadwait on the RTL of the
+# release it mends and on its own, the timeout's edges and the four-state
+# reset check on each family's RTL
+egid_floor_timeout-checks: egid_floor_timeout-loadwait-before egid_floor_timeout-loadwait \
+  egid_floor_timeout-timeout-edges egid_floor_timeout-xcheck-rtl
+egid_x28_timeout-checks: egid_x28_timeout-loadwait-before egid_x28_timeout-loadwait
+egid_x28_spares_timeout-checks: egid_x28_spares_timeout-loadwait-before egid_x28_spares_timeout-loadwait
+egid_x28_scores_timeout-checks: egid_x28_scores_timeout-loadwait-before egid_x28_scores_timeout-loadwait \
+  egid_x28_scores_timeout-timeout-edges egid_x28_scores_timeout-xcheck-rtl

@@ -147,3 +147,21 @@ $(eval $(call timeout_change,egid_x28_spares_timeout,$(SPARES_TOP)/timeout,flow/
 $(eval $(call timeout_change,egid_x28_scores_timeout,$(SCORES)/timeout,flow/egid_x28_scores/timeout,$(SCORES),egid_x28_spares,\
   $(X28_GDS_FILES),$(SPARES_TILE)/final.gds,$(SCORES_SETTINGS),\
   $(egid_x28_SDC) $(egid_x28_SHIFT_SDC),spares,1.4.1))
+
+# the whole sign-off of each change, which reads its tile's run, against
+# the mended RTL's synthesis
+egid_floor_timeout_SIGNOFF_INPUTS := $(FLOOR)/timeout/final.gds $(FLOOR)/timeout/synth.v $(TILE_VIEW_FILES)
+egid_x28_timeout_SIGNOFF_INPUTS := $(X28_TOP)/timeout/final.gds $(X28_TOP)/timeout/synth.v $(X28_TILE_VIEW_FILES)
+egid_x28_spares_timeout_SIGNOFF_INPUTS := $(SPARES_TOP)/timeout/final.gds $(X28_TOP)/timeout/synth.v \
+  $(SPARES_TILE_VIEW_FILES)
+egid_x28_scores_timeout_SIGNOFF_INPUTS := $(SCORES)/timeout/final.gds $(SCORES)/timeout/synth.v \
+  $(SPARES_TILE_VIEW_FILES)
+TIMEOUT_LEVELS := egid_floor_timeout egid_x28_timeout egid_x28_spares_timeout egid_x28_scores_timeout
+
+define timeout_signoff
+.PHONY: $(1)-signoff
+$(1)-signoff: $$($(1)_SIGNOFF_INPUTS)
+	signoff run signoff/$(1).toml --out $(BUILD)/signoff/$(1) -j 4 $$(SIGNOFF_OPTIONS)
+endef
+
+$(foreach level,$(TIMEOUT_LEVELS),$(eval $(call timeout_signoff,$(level))))
