@@ -66,7 +66,8 @@ group_died() {
 
 # prelude: the libraries, cell models and KLayout technology of every level,
 # the patched 1.1 sources, which the ECO's checks and the grade's top read,
-# and the patched 1.4 sources and those of the level of 1.5 and 1.6
+# the patched 1.4 sources and those of the level of 1.5 and 1.6, and those
+# of the changes of 1.1.1 to 1.4.1
 cat >"$log_dir/inputs.mk" <<'EOF'
 .PHONY: ci-inputs
 ci-inputs: $(foreach corner,SS TT FF,$(call x28_view_libs,$(corner))) \
@@ -76,6 +77,7 @@ check shared_inputs make -j "$THREADS" -f Makefile -f "$log_dir/inputs.mk" ci-in
 check floor_source make egid_floor-source
 check scores_source make egid_x28_scores-source
 check gated_source make egid_x28_gated-source
+check timeout_sources make -j 2 egid_floor_timeout-source egid_x28_scores_timeout-source
 
 # Should the prelude fail, the groups run one after another, since they
 # might then make the same targets.
@@ -101,8 +103,10 @@ function_1_0() {
 # and cases, its function checks, its bench runs with the clock gate
 # checker, the checker's runs on broken gates, its four-state reset check,
 # the committed case loadwait against its generator, loadwait failing on
-# the 1.5 RTL, and the timeout's edges on both releases. The mutants come
-# last, to run mostly after those of the 1.0 group.
+# the 1.5 RTL, and the timeout's edges on both releases, then the changes
+# of 1.1.1 to 1.4.1: both families' models and cases, the committed case,
+# loadwait before and after the mend, the edges and the four-state check.
+# The mutants come last, to run mostly after those of the 1.0 group.
 function_1_1() {
   check floor_model_tests python3 -m unittest discover -s build/egid_floor/source/model -p 'test_*.py'
   check floor_cases_current bash -c 'cd build/egid_floor/source && python3 model/gen_cases.py --check'
@@ -128,14 +132,28 @@ function_1_1() {
   check gated_loadwait_committed cmp tests/cases/top_loadwait.txt build/egid_x28_gated/source/tests/cases/top_loadwait.txt
   check gated_loadwait_1_5 make egid_x28_gated-loadwait-1-5
   check gated_timeout_edges make egid_x28_gated-timeout-edges
+  check floor_timeout_model_tests python3 -m unittest discover -s build/egid_floor/timeout/source/model -p 'test_*.py'
+  check floor_timeout_cases_current bash -c 'cd build/egid_floor/timeout/source && python3 model/gen_cases.py --check'
+  check floor_timeout_loadwait_committed bash -c 'cmp <(tail -n +2 tests/cases/top_loadwait.txt) <(tail -n +2 build/egid_floor/timeout/source/tests/cases/top_loadwait.txt)'
+  check scores_timeout_model_tests python3 -m unittest discover -s build/egid_x28_scores/timeout/source/model -p 'test_*.py'
+  check scores_timeout_cases_current bash -c 'cd build/egid_x28_scores/timeout/source && python3 model/gen_cases.py --check'
+  check scores_timeout_loadwait_committed cmp tests/cases/top_loadwait.txt build/egid_x28_scores/timeout/source/tests/cases/top_loadwait.txt
+  check floor_timeout_loadwait_1_1 make egid_floor_timeout-loadwait-before
+  check x28_timeout_loadwait_1_2 make egid_x28_timeout-loadwait-before
+  check scores_timeout_loadwait_1_4 make egid_x28_scores_timeout-loadwait-before
+  check timeout_loadwait make egid_floor_timeout-loadwait egid_x28_timeout-loadwait egid_x28_scores_timeout-loadwait
+  check floor_timeout_edges make egid_floor_timeout-timeout-edges
+  check scores_timeout_edges make egid_x28_scores_timeout-timeout-edges
+  check floor_timeout_xcheck make egid_floor_timeout-xcheck-rtl
+  check scores_timeout_xcheck make egid_x28_scores_timeout-xcheck-rtl
   check signoff_floor_mutants signoff run signoff/egid_floor.toml --only coverage,mutants -j 8 --out build/ci/signoff_floor_mutants
 }
 
 # The 1.0 tile through placement with its layout check, equivalence and
 # early sign-off, then its routing, final check and scan shift, the top
 # through placement on the routed tile's views with the same checks, and
-# sign-off's early check of the 1.1 top, whose ECO layout CI does not
-# build, on its synthesized netlist.
+# sign-off's early check of the 1.1 top and of 1.1.1, whose layouts CI
+# does not build, on their synthesized netlists.
 layout_1_0() {
   check tile_place make egid_tile-place
   check tile_layout_check make egid_tile-check
@@ -151,6 +169,9 @@ layout_1_0() {
   check floor_synth make egid_floor-synth
   check floor_early signoff run signoff/egid_floor.toml --early build/egid_floor/synth.v \
     --out build/ci/signoff_floor_early -j "$THREADS"
+  check floor_timeout_synth make egid_floor_timeout-synth
+  check floor_timeout_early signoff run signoff/egid_floor_timeout.toml --early build/egid_floor/timeout/synth.v \
+    --out build/ci/signoff_floor_timeout_early -j "$THREADS"
 }
 
 # The grade's tile through placement with the same checks, then routed for
@@ -160,7 +181,8 @@ layout_1_0() {
 # get sign-off's early check: the tile on its placed groups, the top, whose
 # 1.2 layout CI does not route, on its synthesized netlist. The 1.4 top and
 # the level of 1.5 and 1.6, whose ECO layouts CI does not build either, get
-# it on their own synthesized netlists, with the spares tile's views.
+# it on their own synthesized netlists, with the spares tile's views, and so
+# do 1.2.1 and 1.4.1. The 1.3.1 top shares 1.2.1's netlist and constraints.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check
@@ -184,6 +206,11 @@ layout_x28() {
   check gated_synth make egid_x28_gated-synth
   check gated_early signoff run signoff/egid_x28_gated.toml --early build/egid_x28_gated/synth.v \
     --out build/ci/signoff_x28_gated_early -j "$THREADS"
+  check timeout_synth make egid_x28_timeout-synth egid_x28_scores_timeout-synth
+  check x28_timeout_early signoff run signoff/egid_x28_timeout.toml --early build/egid_x28/timeout/synth.v \
+    --out build/ci/signoff_x28_timeout_early -j "$THREADS"
+  check scores_timeout_early signoff run signoff/egid_x28_scores_timeout.toml --early build/egid_x28_scores/timeout/synth.v \
+    --out build/ci/signoff_x28_scores_timeout_early -j "$THREADS"
 }
 
 # groups side by side
