@@ -74,11 +74,13 @@ release-1.0-check: $(BUILD)/egid/final.odb $(BUILD)/egid_tile/final.odb runs/rel
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release_1_0_def.sha256
 
 # Rebuild the tile, the 1.0 top, the release 1.1 ECO top, both levels of
-# the 1.122 GHz grade, both spares levels of release 1.3 and the changes of
-# releases 1.4, 1.5 and 1.6 to GDS, hold the 1.0 to 1.5 routed DEFs to
-# their releases, run the project's own checks, and sign off the tile, the
-# 1.1 top, both grade levels, both spares levels, the 1.4 top and the 1.6
-# top. Independent steps run side by side, each at its own pinned thread
+# the 1.122 GHz grade, both spares levels of release 1.3, the changes of
+# releases 1.4, 1.5 and 1.6 and those of 1.1.1 to 1.4.1 to GDS, hold the
+# 1.0 to 1.5 routed DEFs to their releases, run the project's own checks,
+# and sign off the tile, the 1.1 top, both grade levels, both spares
+# levels, the 1.4 top, the 1.6 top and the tops of 1.1.1 to 1.4.1, the
+# last four after the others, since nine top runs at once would not fit in
+# memory. Independent steps run side by side, each at its own pinned thread
 # count. A top's sign-off reads its tile's run, and the clock checks of the
 # grade, of the spares top and of the later tops read the parasitics of the
 # tops' runs, so these come last.
@@ -100,3 +102,10 @@ signoff:
 	  egid_x28_gated-signoff
 	$(MAKE) -j 4 -O egid_x28-checks egid_tile_x28_spares-checks egid_x28_spares-checks egid_x28_scores-checks
 	$(MAKE) egid_x28_gated-checks
+	$(MAKE) -j 2 -O egid_floor_timeout-gds egid_x28_timeout-gds egid_x28_spares_timeout-gds egid_x28_scores_timeout-gds \
+	  egid_floor_timeout-synth egid_x28_timeout-synth egid_x28_scores_timeout-synth
+	$(MAKE) release-1.1.1-check release-1.2.1-check release-1.3.1-check release-1.4.1-check
+	$(MAKE) -j 4 -O egid_floor_timeout-signoff egid_x28_timeout-signoff egid_x28_spares_timeout-signoff \
+	  egid_x28_scores_timeout-signoff
+	$(MAKE) -j 2 -O egid_floor_timeout-checks egid_x28_timeout-checks egid_x28_spares_timeout-checks \
+	  egid_x28_scores_timeout-checks
