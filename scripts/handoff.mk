@@ -36,21 +36,27 @@ SHA256SUMS_gated_LEVELS := $(HANDOFF_GATED_LEVELS)
 .SECONDEXPANSION:
 
 # Where each level's views come from: the folder of its routed layout under
-# $(BUILD), whose sign-off run is $(BUILD)/signoff/FOLDER. The top's come
-# from release 1.1's ECO, which keeps the module egid, its settings and its
-# constraints, and the tile's from release 1.0.
-HANDOFF_TOP_FROM := egid_floor
+# $(BUILD), whose sign-off run is $(BUILD)/signoff/FOLDER. The tops come
+# from the cluster timeout's changes on the routed 1.1 to 1.5 tops
+# (releases 1.1.1 to 1.4.1 and 1.6), each in the place of the top it
+# changes, and the tiles as released. The top of 1.1.1 keeps the module
+# egid, its settings and its constraints.
+HANDOFF_TOP_FROM := egid_floor/timeout
 egid_tile_FROM := egid_tile
 egid_FROM = $(HANDOFF_TOP_FROM)
 egid_tile_x28_FROM := egid_tile_x28
-egid_x28_FROM := egid_x28
+egid_x28_FROM := egid_x28/timeout
 egid_tile_x28_spares_FROM := egid_tile_x28_spares
-egid_x28_spares_FROM := egid_x28_spares
-egid_x28_scores_FROM := egid_x28_scores
+egid_x28_spares_FROM := egid_x28_spares/timeout
+egid_x28_scores_FROM := egid_x28_scores/timeout
 egid_x28_gated_FROM := egid_x28_gated/timeout
 
-# The sign-off run of each level, named by the level, which the 1.6 top's
-# layout folder is not.
+# The sign-off run of each top, named by its sign-off level, which the
+# changes' layout folders are not.
+egid_SIGNOFF_FROM := egid_floor_timeout
+egid_x28_SIGNOFF_FROM := egid_x28_timeout
+egid_x28_spares_SIGNOFF_FROM := egid_x28_spares_timeout
+egid_x28_scores_SIGNOFF_FROM := egid_x28_scores_timeout
 egid_x28_gated_SIGNOFF_FROM := egid_x28_gated
 handoff_run = $(or $($(1)_SIGNOFF_FROM),$($(1)_FROM))
 
@@ -134,9 +140,9 @@ egid_x28_gated_MODEL_SPEF = $(HANDOFF)/egid_x28_gated/egid_x28_gated_$(1).spef
 views_chain_lengths = $$(awk '!/^\#/ { print $$3 }' $(1))
 stitched_chain_lengths = $$(sed -nE 's/^scan: [0-9]+ chains of ([0-9, ]*) flops.*/\1/p' $(1) | tr -d ,)
 egid_tile_CHAIN_LENGTHS = $(call views_chain_lengths,$(TILE_CHAINS))
-egid_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_FROM)/scan.log)
+egid_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_floor/scan.log)
 egid_tile_x28_CHAIN_LENGTHS = $(call views_chain_lengths,$(X28_TILE_CHAINS))
-egid_x28_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/$(egid_x28_FROM)/scan.log)
+egid_x28_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
 egid_tile_x28_spares_CHAIN_LENGTHS = $(call views_chain_lengths,$(SPARES_TILE_CHAINS))
 egid_x28_spares_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
 egid_x28_scores_CHAIN_LENGTHS = $(call stitched_chain_lengths,$(BUILD)/egid_x28/scan.log)
@@ -247,9 +253,9 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 # every spare's cell, place and group, and each spare flop's clock leaf and
 # latency.
 define handoff_spares
-$(HANDOFF)/$(1)/$(1)_spares.txt: $(BUILD)/$(1)/final.odb
+$(HANDOFF)/$(1)/$(1)_spares.txt: $(BUILD)/$($(1)_FROM)/final.odb
 	@mkdir -p $$(@D)
-	cp $(BUILD)/$(1)/spares.txt $$@
+	cp $(BUILD)/$($(1)_FROM)/spares.txt $$@
 
 $(1)_HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1)_spares.txt
 endef
@@ -325,6 +331,32 @@ $(TIMEOUT_GDS_LAYERS): $(HANDOFF)/egid_x28_gated/egid_x28_gated.gds $(BUILD)/egi
 	mv $@.log $@
 
 egid_x28_gated_HANDOFF_VIEWS += $(TIMEOUT_GDS_LAYERS)
+
+# The changes of 1.3.1 and 1.4.1 against the routed 1.3 and 1.4 tops, in
+# the same way. Those of 1.1.1 and 1.2.1 add two cells, which the
+# comparison counts as a change of the base layers, so their held layers
+# are left to sign-off's frozen check against the released tops.
+# timeout_gds_layers(level, release's folder, release)
+define timeout_gds_layers
+$(HANDOFF)/$(1)/$(1)_layers_$(subst .,_,$(3)).txt: $(HANDOFF)/$(1)/$(1).gds $(BUILD)/$(2)/final.gds \
+    scripts/compare_gds_layers.py $(BUILD)/klayout.lyt $$$$(X28_GDS_FILES) $(BUILD)/egid_tile_x28_spares/final.gds
+	@echo "== $(1) GDS against the routed $(3) top, layer by layer"
+	@mkdir -p $(HANDOFF_LOGS)/$(1)
+	python3 scripts/compare_gds_layers.py $(BUILD)/$(2)/final.gds $$< \
+	  --tech $(BUILD)/klayout.lyt --cells $$(X28_GDS_FILES) $(BUILD)/egid_tile_x28_spares/final.gds --out $$@.log \
+	  > $(HANDOFF_LOGS)/$(1)/gds_layers_$(3).log 2>&1 || { cat $(HANDOFF_LOGS)/$(1)/gds_layers_$(3).log; exit 1; }
+	@cat $(HANDOFF_LOGS)/$(1)/gds_layers_$(3).log
+	@differ="$$$$(sed -n 's/^layers that differ: //p' $$@.log | sed 's/ ([0-9/]*)//g; s/,//g')"; \
+	  for layer in $$$$differ; do \
+	    case " $(SCORES_ALLOWED_LAYERS) " in *" $$$$layer "*) ;; *) echo "handoff: layer $$$$layer differs from $(3)"; exit 1;; esac; \
+	  done
+	mv $$@.log $$@
+
+$(1)_HANDOFF_VIEWS += $(HANDOFF)/$(1)/$(1)_layers_$(subst .,_,$(3)).txt
+endef
+
+$(eval $(call timeout_gds_layers,egid_x28_spares,egid_x28_spares,1.3))
+$(eval $(call timeout_gds_layers,egid_x28_scores,egid_x28_scores,1.4))
 HANDOFF_REPORTS += $(HANDOFF_LOGS)/egid_x28_scores/lef_pins_1_3.rpt
 
 # The delivered constraints are plain SDC, one file for each mode and
