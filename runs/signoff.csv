@@ -29,6 +29,21 @@ egid_floor,setup_slack_ns,0.110273
 egid_floor,synth_cells,8262
 egid_floor,timed_endpoints,18470
 egid_floor,wire_length_um,294461
+egid_floor_timeout,bench_event_cycles,384
+egid_floor_timeout,bench_event_latency_cycles,373
+egid_floor_timeout,cell_area_um2,2565.54
+egid_floor_timeout,core_area_um2,18112.2
+egid_floor_timeout,die_area_um2,76315.4
+egid_floor_timeout,excepted_endpoints,4
+egid_floor_timeout,exceptions,4
+egid_floor_timeout,hold_slack_ns,0.010787
+egid_floor_timeout,max_delays_ns,0.48
+egid_floor_timeout,period_ns,0.96
+egid_floor_timeout,power_mw,207.564
+egid_floor_timeout,setup_slack_ns,0.110276
+egid_floor_timeout,synth_cells,8265
+egid_floor_timeout,timed_endpoints,18470
+egid_floor_timeout,wire_length_um,294484
 egid_tile,bench_tile_latency_cycles,12
 egid_tile,cell_area_um2,4106.27
 egid_tile,core_area_um2,6233.88
@@ -113,6 +128,21 @@ egid_x28_scores,setup_slack_ns,0.05604
 egid_x28_scores,synth_cells,8272
 egid_x28_scores,timed_endpoints,18470
 egid_x28_scores,wire_length_um,286043
+egid_x28_scores_timeout,bench_event_cycles,384
+egid_x28_scores_timeout,bench_event_latency_cycles,373
+egid_x28_scores_timeout,cell_area_um2,2519.25
+egid_x28_scores_timeout,core_area_um2,18112.2
+egid_x28_scores_timeout,die_area_um2,76315.4
+egid_x28_scores_timeout,excepted_endpoints,4
+egid_x28_scores_timeout,exceptions,4
+egid_x28_scores_timeout,hold_slack_ns,0.014129
+egid_x28_scores_timeout,max_delays_ns,0.48
+egid_x28_scores_timeout,period_ns,0.891
+egid_x28_scores_timeout,power_mw,109.985
+egid_x28_scores_timeout,setup_slack_ns,0.05604
+egid_x28_scores_timeout,synth_cells,8282
+egid_x28_scores_timeout,timed_endpoints,18470
+egid_x28_scores_timeout,wire_length_um,286082
 egid_x28_spares,bench_event_cycles,384
 egid_x28_spares,bench_event_latency_cycles,373
 egid_x28_spares,cell_area_um2,2519.25
@@ -128,3 +158,33 @@ egid_x28_spares,setup_slack_ns,0.05604
 egid_x28_spares,synth_cells,8266
 egid_x28_spares,timed_endpoints,18470
 egid_x28_spares,wire_length_um,286008
+egid_x28_spares_timeout,bench_event_cycles,384
+egid_x28_spares_timeout,bench_event_latency_cycles,373
+egid_x28_spares_timeout,cell_area_um2,2519.25
+egid_x28_spares_timeout,core_area_um2,18112.2
+egid_x28_spares_timeout,die_area_um2,76315.4
+egid_x28_spares_timeout,excepted_endpoints,4
+egid_x28_spares_timeout,exceptions,4
+egid_x28_spares_timeout,hold_slack_ns,0.014129
+egid_x28_spares_timeout,max_delays_ns,0.48
+egid_x28_spares_timeout,period_ns,0.891
+egid_x28_spares_timeout,power_mw,109.985
+egid_x28_spares_timeout,setup_slack_ns,0.05604
+egid_x28_spares_timeout,synth_cells,8275
+egid_x28_spares_timeout,timed_endpoints,18470
+egid_x28_spares_timeout,wire_length_um,286047
+egid_x28_timeout,bench_event_cycles,384
+egid_x28_timeout,bench_event_latency_cycles,373
+egid_x28_timeout,cell_area_um2,2473.61
+egid_x28_timeout,core_area_um2,18112.2
+egid_x28_timeout,die_area_um2,76315.4
+egid_x28_timeout,excepted_endpoints,4
+egid_x28_timeout,exceptions,4
+egid_x28_timeout,hold_slack_ns,0.014381
+egid_x28_timeout,max_delays_ns,0.48
+egid_x28_timeout,period_ns,0.891
+egid_x28_timeout,power_mw,219.92
+egid_x28_timeout,setup_slack_ns,0.055995
+egid_x28_timeout,synth_cells,8275
+egid_x28_timeout,timed_endpoints,18470
+egid_x28_timeout,wire_length_um,285636
