@@ -18,10 +18,12 @@ rows 32 to 34 carry over to it. Rows 36 to 40 come from the same check of
 the release 1.5 change, a clock gate in front of each memory clock pin made
 as an ECO on the routed 1.4 top, and row 41 is a case found during that
 ECO, handled the same way. Row 42 is a case found after release 1.5 in the
-rule of row 13, handled the same way and mended by release 1.6. Every fix is now part of the specification or
-of the interface document, or, for the grade, its spares, 1.4 and 1.5, of
-their level settings, their sign-off configurations and the integration
-notes.
+rule of row 13, handled the same way and mended by release 1.6. Row 43,
+found after release 1.6, is the fault of row 42 in the releases 1.1 to 1.4
+that chip integration still received, and releases 1.1.1 to 1.4.1 mend it.
+Every fix is now part of the specification or of the interface document,
+or, for the grade, its spares, 1.4 to 1.6 and 1.1.1 to 1.4.1, of their
+level settings, their sign-off configurations and the integration notes.
 
 The status names the run, recorded under ``runs/``, in which the covering test
 or check last passed.
@@ -160,8 +162,8 @@ or check last passed.
      - While a load waits, a cluster event ahead of it with no track header
        for 512 cycles, and no track event waiting, is dropped and counted.
        A load command held behind four such events is never pending, so
-       from release 1.6 the timeout also runs while ``clu_ready`` is low
-       (row 42).
+       in the delivered releases the timeout also runs while ``clu_ready``
+       is low (rows 42 and 43).
      - Top bench run ``config``
      - passed, run ``release_1_0``
    * - 14
@@ -619,3 +621,22 @@ or check last passed.
      - passed, run ``timeout_edges_1_6`` (16 of 16 edges as expected,
        ``loadwait`` failing on the 1.5 RTL with 24 mismatched candidates),
        and run ``signoff_record_1_6`` (``loadwait`` on the 1.6 RTL)
+   * - 43
+     - Chip integration still receives the tops of releases 1.1, 1.2, 1.3
+       and 1.4, whose scheduler and feeders are those of 1.0. In the case
+       of row 42 they hold ``clu_ready`` low for good, although release 1.6
+       mends it.
+     - high
+     - Releases 1.1.1 to 1.4.1 make the change of 1.6 on the routed 1.1 to
+       1.4 tops, with two spare cells of group 5 on 1.3 and 1.4 and two
+       cells added on filler sites on 1.1 and 1.2, which have no spares.
+       Their views take the place of those of 1.1 to 1.4. The 1.0 and 1.5
+       tops keep the fault and go out only as the bases of 1.1 and 1.6.
+     - Top bench run ``loadwait`` of each new level, which must fail on the
+       RTL of 1.1, 1.2 and 1.4 (``make LEVEL-loadwait-before``) and pass on
+       the mended RTL (``make LEVEL-loadwait``), and the timeout's edges on
+       both RTL families (``make egid_floor_timeout-timeout-edges
+       egid_x28_scores_timeout-timeout-edges``)
+     - passed, run ``timeout_mends`` (``loadwait`` failing on the RTL of
+       1.1, 1.2 and 1.4 with 24 mismatched candidates each and passing on
+       the mended RTL, 16 of 16 edges as expected on each family)

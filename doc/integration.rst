@@ -496,7 +496,8 @@ Views
 ``make handoff``, run after ``make signoff``, writes the views of each level
 into its own folder under ``build/handoff/`` and reads each one back (run
 ``handoff_1_1``; ``handoff_views`` for 1.0). The block's views come from the
-release 1.1 layout, and the tile's from its 1.0 layout. Nothing of them is
+release 1.1.1 layout, the 1.1 layout with the change of section `Releases
+1.1.1 to 1.4.1`_, and the tile's from its 1.0 layout. Nothing of them is
 committed.
 
 =========  ============================================================
@@ -734,9 +735,10 @@ come from the grade's netlist and its scan file (``egid_x28_scan.txt``).
 Grade views
 ~~~~~~~~~~~
 
-``make handoff`` writes the views of both releases. The grade's go to a
-folder for each level, named by the level, and their checksums to a file of
-their own:
+``make handoff`` writes the views of both releases, the grade's top from
+release 1.2.1 (see `Releases 1.1.1 to 1.4.1`_). The grade's go to a folder
+for each level, named by the level, and their checksums to a file of their
+own:
 
 ==================================  ==========================================
 path under ``build/handoff/``       contents
@@ -861,7 +863,9 @@ views`_), named by its levels and with their checksums in
 A line gives a spare's instance, cell, placement and group, and a
 flip-flop's line adds its clock leaf and its arrival against the mean of
 its group's registers at SS and FF. Each tile's spares stand under its
-instance, ``u_tile_0`` to ``u_tile_7``.
+instance, ``u_tile_0`` to ``u_tile_7``. The top's views and inventory now
+come from release 1.3.1, whose inventory has the form of section `Views of
+1.4`_ (see `Releases 1.1.1 to 1.4.1`_).
 
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
@@ -1016,7 +1020,8 @@ corner. The tile's views are those of ``egid_tile_x28_spares``. The spare
 inventory of the level (``egid_x28_scores_spares.txt``) marks every spare
 of the top used or free, and gives a used spare's pins with their nets. Two
 are used, the AO22 and the buffer of group 18 (``spare_g18_ao22_0`` and
-``spare_g18_buf_0``), and the other 358 are free.
+``spare_g18_buf_0``), and the other 358 are free. The level's folder now
+holds the views of release 1.4.1 (see `Releases 1.1.1 to 1.4.1`_).
 
 Release 1.5
 -----------
@@ -1144,8 +1149,8 @@ Cluster timeout of 1.6
 A cluster event at the head of its queue, with no track event waiting, is
 dropped and counted in ``lost_clu`` of the next paired event once it has
 stayed so for 512 cycles while a load command is pending or while
-``clu_ready`` is low. Releases 1.0 to 1.5 ran the timeout only while a load
-command was pending. The specification (section Pairing by bunch-crossing
+``clu_ready`` is low. Release 1.5 ran the timeout only while a load command
+was pending. The specification (section Pairing by bunch-crossing
 number) gives the edges. Your controller sees three differences:
 
 - Cluster events whose tracks never come no longer hold ``clu_ready`` low
@@ -1198,7 +1203,8 @@ AO22 and buffer of group 18 and 1.6's inverter and NAND2 of group 5, and
 356 free. The hand-off compares the 1.6 GDS with the routed 1.5 top's layer
 by layer and stops if a layer other than M1 to M4 and V1 to V3 differs. The
 comparison goes out with the views as ``egid_x28_gated_layers.txt``. The
-abstract is checked against 1.4's and 1.1's, and the chains against 1.1's.
+abstract is checked against those of 1.4.1 and 1.1.1, whose pins are those
+of 1.4 and 1.1, and the chains against 1.1.1's, which are 1.1's.
 
 Drop-in for 1.5 and earlier
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1237,27 +1243,158 @@ Drop-in for 1.5 and earlier
 Treat ``clk`` as for 1.5. The figures that 1.6 reads against these
 requirements are in its sign-off record (run ``signoff_record_1_6``).
 
+Releases 1.1.1 to 1.4.1
+-----------------------
+
+Releases 1.1.1, 1.2.1, 1.3.1 and 1.4.1 are releases 1.1, 1.2, 1.3 and 1.4
+with the cluster event timeout mended as in release 1.6, each made on the
+routed top of its release. Their views take the place of those of 1.1 to
+1.4, and the tiles are those of 1.1 to 1.4 as released: the 1.0 tile under
+1.1.1, the grade tile under 1.2.1 and the spares tile under 1.3.1 and
+1.4.1. The modules, the clock, the modes and the ports keep their 1.1
+names. The sections of the release that each mends hold for it unless this
+section says otherwise.
+
+Each is a drop-in for the release that it mends and for 1.1. The ports,
+the abstract, the pin order, the outline, the scan chains, the clock tree
+and the placement of every cell of that release are unchanged, and so are
+the latency and the throughput. Only the timeout rule changes at the ports.
+
+Replace the top's views of 1.1, 1.2, 1.3 or 1.4 in your chip with those of
+1.1.1, 1.2.1, 1.3.1 or 1.4.1, and keep the tile's views.
+
+Cluster timeout of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release changes the timeout exactly as 1.6 changes it on 1.5, and
+your controller sees the three differences of section `Cluster timeout of
+1.6`_ against the release that it mends (run ``timeout_mends``). Every
+other port, word and cycle is that of that release, so 1.1.1, 1.2.1 and
+1.3.1 give the candidates of 1.1 and 1.4.1 those of 1.4. Your images and
+the software that reads the candidates need no change.
+
+Changes of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An inverter and a NAND2 build the timeout's new enable, and the scheduler's
+timeout gate takes it in the place of the pending load. The 1.1 and 1.2
+tops have no spares, so the two cells are first added on sites that only
+fillers covered, between the load sequencer and the cluster feeder (run
+``timeout_mends``). The pin tables are ``pins.txt`` in
+``flow/egid_floor/timeout/``, ``flow/egid_x28/timeout/``,
+``flow/egid_x28_spares/timeout/`` and ``flow/egid_x28_scores/timeout/``.
+
+=======  ==============  ====================================  ============
+release  starts from     enable built by                       nets changed
+=======  ==============  ====================================  ============
+1.1.1    routed 1.1 top  ``eco_timeout_inv`` (``INVx2``) and   4
+                         ``eco_timeout_nand2`` (``NAND2x1``),
+                         LVT, added on filler sites
+1.2.1    routed 1.2 top  the same two cells, added on          4
+                         filler sites
+1.3.1    routed 1.3 top  ``spare_g05_inv_0`` and               6
+                         ``spare_g05_nand2_1``
+1.4.1    routed 1.4 top  the same two spares                   6
+=======  ==============  ====================================  ============
+
+On 1.3.1 and 1.4.1 no cell is added, and sign-off's frozen check holds
+every cell, fillers included, and the base layers, so that only M1 to M4
+and the vias V1 to V3 may change. On 1.1.1 and 1.2.1 the added cells change
+the base layers as well. On all four the new wire lies on M2 to M4, and the
+routing comparison with the release's top finds no change on V4 or above
+(run ``timeout_mends``). Sign-off's frozen check holds every wire and via
+from V4 up.
+
+The timeout counter and the cluster drop now also depend on the cluster
+feeder's ready register, so generate the chip's scan patterns of that cone
+again from the netlist of the release that you use. No register is added,
+and the sixteen chains keep their 1.1 lengths and inversion on all four
+tops (run ``timeout_mends``), so your shift tests stay as they are.
+
+Ready output of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new NAND2 loads the ready net, so the ``clu_ready`` output path is 28 to
+35 ps slower than in the release that each mends. The table gives its
+setup slack at SS at the port's buffer, from the layout tool's extraction
+(run ``timeout_mends``). The 380 ps budget of ``clu_ready`` is unchanged.
+
+=======  =================  =========
+release  before the change  after
+=======  =================  =========
+1.1.1    +129.5 ps (1.1)    +101.5 ps
+1.2.1    +130.9 ps (1.2)    +96.4 ps
+1.3.1    +127.1 ps (1.3)    +92.1 ps
+1.4.1    +127.1 ps (1.4)    +92.1 ps
+=======  =================  =========
+
+Views of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the tops of 1.1.1, 1.2.1, 1.3.1 and 1.4.1 into the
+folders of 1.1 to 1.4 under ``build/handoff/`` (``egid/``, ``egid_x28/``,
+``egid_x28_spares/`` and ``egid_x28_scores/``), with the same file names
+and checksum files, as 1.6's took the place of 1.5's. Each top's views come
+from its change's layout and the parasitics from its own sign-off run. The
+tiles' views are those released. The spare inventories of 1.3.1 and 1.4.1
+are the changes' own and mark each spare of the top used or free, with a
+used spare's pins and nets. 1.3.1 uses 2 of the top's 360 spares, the
+inverter and the NAND2 of group 5, and 1.4.1 uses 4, those two and 1.4's
+two of group 18. The hand-off compares the 1.3.1 and 1.4.1 GDS with the
+routed 1.3 and 1.4 tops layer by layer and stops if a layer other than M1
+to M4 and V1 to V3 differs (``egid_x28_spares_layers_1_3.txt`` and
+``egid_x28_scores_layers_1_4.txt``). The grade tops' abstracts and chains
+are checked against those of the block in ``egid/``, as for the releases
+that they replace.
+
+Drop-in for 1.1 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+``LEVEL`` below is the release's sign-off level, ``egid_floor_timeout``,
+``egid_x28_timeout``, ``egid_x28_spares_timeout`` or
+``egid_x28_scores_timeout``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - Same as the release that it mends
+     - Held by
+   * - Both outlines, and every signal pin at its layer, shape, place and
+       order, with the M9 supply straps
+     - Sign-off check ``frozen`` (ports, pins, pin order, outline) against
+       the routed top of that release, and for 1.2.1 to 1.4.1 the
+       hand-off's comparison of the abstract's pins
+   * - Every cell of that release in its place and size, the clock tree,
+       and every wire and via of V4, M5 to M9 and Pad
+     - Sign-off check ``frozen`` (placement, clock tree, its layers list,
+       and the base layers on 1.3.1 and 1.4.1), with two cells added on
+       1.1.1 and 1.2.1, none on 1.3.1 and 1.4.1 and none removed, moved or
+       resized, and ``make LEVEL-routing-check``
+   * - The top that the change starts from
+     - ``make release-1.1-check`` to ``release-1.4-check``, which hold the
+       rebuilt tops to the DEFs of their release runs
+   * - Sixteen scan chains, each with its 1.1 ports, length and inversion
+     - ``make LEVEL-scan-shift``
+   * - Mean clock arrival at the port registers within 5 ps of 363.6, 275.1
+       and 224.7 ps at SS, TT and FF, output hold slack at FF at least
+       +47.5 ps, and the taps within 20 ps of each other
+     - ``make LEVEL-clock-latency``, the first two on 1.2.1 to 1.4.1
+   * - Port budgets of 380, 430 and 480 ps, minimum delays of 0 ps
+     - Sign-off checks of the port budgets
+
+Treat ``clk`` as for the release that each mends.
+
 Known faults
 ------------
 
-Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
-finished load, with ``trk_valid`` low throughout. Four cluster event headers
-(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
-then offered and held. The four waiting cluster events hold every cluster
-slot, and the timeout runs only while a load command is pending, which it
-never is, since the command is not accepted. ``clu_ready`` therefore stays low
-for good, no event is dropped and ``lost_clu`` never counts. Only a track
-header or a reset moves the cluster stream again.
-
-With these releases, free the stream with a track header or a reset. Your
-controller should not send a load command behind cluster events whose tracks
-will not come. At the end of a run, for example, send the load only after the
-track stream has delivered its events, or reset the block first.
-
-Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
-so a cluster event whose tracks never come is dropped after 512 cycles once it
-holds the cluster stream, whether or not a load command has been accepted (the
-specification, section Pairing by bunch-crossing number).
+The tops of releases 1.0 and 1.5, and those of 1.1 to 1.4 as first
+released, can hold the cluster stream for good behind cluster events whose
+tracks never come (the release notes, section Known faults). ``make
+handoff`` writes none of them. The 1.0 and 1.5 tops are kept only as the
+bases of 1.1 and 1.6, and the tops of 1.1.1 to 1.4.1 take the place of
+those of 1.1 to 1.4 (see `Releases 1.1.1 to 1.4.1`_). The tops that you
+receive, those of 1.1.1 to 1.4.1 and 1.6, do not have this fault.
 
 Known weaknesses
 ----------------
@@ -1357,13 +1494,14 @@ Spares and metal-only changes
   near the east band, where the pass-through's second stage stands, or the
   die's east end, where the farthest register lies 90.8 um from a group. A
   change there needs long new wires on M1 to M4 (run ``spares_eco_1_3``).
-- The tables of the 1.4 and 1.6 changes name instances and nets that
-  synthesis and repair named (``net3550``, ``rebuffer3550`` and
-  ``_10283_`` in 1.4, ``_07356_``, ``net3473`` and ``_12277_`` in 1.6). A
-  rebuild that named them otherwise would stop the change's first stage,
-  which checks every row's net in the layout that it starts from, rather
-  than rewire the wrong pins (runs ``scores_cut_1_4`` and
-  ``timeout_eco_1_6``).
+- The tables of the 1.4, 1.6 and 1.1.1 to 1.4.1 changes name instances
+  and nets that synthesis and repair named (``net3550``, ``rebuffer3550``
+  and ``_10283_`` in 1.4, ``_07356_``, ``net3473`` and ``_12277_`` in 1.6,
+  1.2.1, 1.3.1 and 1.4.1, ``_07330_``, ``net3516`` and ``_12237_`` in
+  1.1.1). A rebuild that named them otherwise would stop the change's first
+  stage, which checks every row's net in the layout that it starts from,
+  rather than rewire the wrong pins (runs ``scores_cut_1_4``,
+  ``timeout_eco_1_6`` and ``timeout_mends``).
 - The plan kept a splice of new branches into held special wires for a
   router that redraws held shapes. The 1.4 change did not need it, and the
   flow has no such stage, so a later change whose router redraws a held
@@ -1407,3 +1545,18 @@ Release 1.5
   are enabled in 28% of the cycles. No run of back-to-back full events was
   made, in which the read ports would be enabled in most cycles and the
   saving would be smaller (run ``power_1_5``).
+
+Tops of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+- The 1.3.1 top's flat setup slack at SS is 2.6 ps lower than 1.3's
+  (+50.6 against +53.2 ps), and its worst path was not traced (run
+  ``timeout_mends``).
+- The GDS of 1.1.1 and 1.2.1 are not compared with their releases' layer by
+  layer, since the added cells change the base layers. Sign-off's frozen
+  check alone holds their layers from V4 up (run ``timeout_mends``).
+- The spare inventory that goes out with the 1.3.1 top has the form of the
+  changes' inventories, each spare used or free with a used spare's nets,
+  and lacks the groups and the spare flip-flops' clock leaves and arrivals
+  that the inventory of 1.3 gives (``scripts/handoff.mk``). The build
+  still writes the inventory of 1.3 (``build/egid_x28_spares/spares.txt``).

@@ -22,7 +22,9 @@ memories' gates open too.
 Release 1.6 changes what you see at the pins only by the cluster event
 timeout, which also runs while ``clu_ready`` is low (see the row on a cluster
 event whose tracks never come in `Where requests meet`_). Every other port,
-word and cycle is that of release 1.5.
+word and cycle is that of release 1.5. Releases 1.1.1 to 1.4.1 make the same
+change to releases 1.1 to 1.4, and every other port, word and cycle of each
+is that of the release it mends.
 
 Top ports
 ---------
@@ -544,10 +546,10 @@ Where requests meet
      - Ready on that stream stays low until that slot is freed, even while
        other slots are free, and no word is lost (see `Event slots`_). The
        oldest events of the two streams are compared once both are waiting,
-       and each comparison pairs them or drops one. From release 1.6 a
-       cluster event with no track event waiting is also dropped by the
-       timeout (see the row on a cluster event whose tracks never come), so
-       the cluster stream moves again without a track header.
+       and each comparison pairs them or drops one. A cluster event with no
+       track event waiting is also dropped by the timeout (see the row on a
+       cluster event whose tracks never come), so the cluster stream moves
+       again without a track header.
    * - Configuration write and load copy on the single-port tree memory
      - Never meet. ``clu_ready`` is low from the cycle after a load command
        until its copy ends, and writes accepted before the command are
@@ -569,20 +571,21 @@ Where requests meet
        assertion ``floor_waits_for_open_clusters`` in the top checks this.
    * - Cluster event whose tracks never come, ahead of a load or holding
        the cluster stream
-     - From release 1.6, a cluster event at the head of its queue, with no
-       track event waiting, is dropped and counted in ``lost_clu`` of the
-       next paired event once it has stayed so for 512 cycles while a load
-       command is pending or while ``clu_ready`` is low. The specification
-       (section Pairing by bunch-crossing number) gives the edges. For
+     - A cluster event at the head of its queue, with no track event
+       waiting, is dropped and counted in ``lost_clu`` of the next paired
+       event once it has stayed so for 512 cycles while a load command is
+       pending or while ``clu_ready`` is low. The specification (section
+       Pairing by bunch-crossing number) gives the edges. For
        example, after a reset and a finished load, with ``trk_valid`` low,
        four cluster headers of item count 0 take every cluster slot, and a
        load command is then offered and held. The oldest event is dropped
        about 512 cycles after the fourth header, the load command is then
        accepted, the three other events are dropped by the timeout one
-       after another, and the load copies. Releases 1.0 to 1.5 run the
-       timeout only while a load command is pending, so in that case
-       ``clu_ready`` stays low until a track header or a reset (the release
-       notes, section Known faults).
+       after another, and the load copies. The specification names the
+       releases that have this timeout. In the others, which run it only
+       while a load command is pending, ``clu_ready`` stays low in that case
+       until a track header or a reset (the release notes, section Known
+       faults).
    * - Oldest events of the two streams differ in bunch-crossing number
      - The older one is dropped, by the half-orbit rule of the specification
        (section Pairing by bunch-crossing number). At exactly half an orbit

@@ -7,36 +7,144 @@ earlier sources and scripts still build, make holds their routed DEFs to
 those of their releases byte for byte, and ``make signoff`` signs them off
 again beside the new one. Release 1.6 adds no level. It is a change of the
 1.5 top within the level ``egid_x28_gated``, whose sign-off now judges 1.6,
-and the 1.5 layout is built and held to its release beside it. The releases
-are given here newest first, and each run named below is recorded under
-``runs/``.
+and the 1.5 layout is built and held to its release beside it. Releases
+1.1.1 to 1.4.1 add one sign-off level each for a change of the 1.1 to 1.4
+top, and at integration their tops take the place of those of 1.1 to 1.4.
+The table lists the releases by number, the sections below give them newest
+first, and each run named below is recorded under ``runs/``.
 
-=======  ==========================  ======  =========================  ===============
-release  levels                      clock   made as                    release run,
-                                                                        commit, tag
-=======  ==========================  ======  =========================  ===============
-1.6      ``egid_x28_gated``          891 ps  a metal-only change on     ``release_1_6``,
-                                             the routed 1.5 top         ``67e6394``,
-                                                                        ``v1.6``
-1.5      ``egid_x28_gated``          891 ps  a base-layer ECO on the    ``release_1_5``,
-                                             routed 1.4 top             ``3a898a9``,
-                                                                        ``v1.5``
-1.4      ``egid_x28_scores``         891 ps  a metal-only change on     ``release_1_4``,
-                                             the routed 1.3 top         ``a43484e``,
-                                                                        ``v1.4``
-1.3      ``egid_tile_x28_spares``,   891 ps  an ECO on the routed 1.2   ``release_1_3``,
-         ``egid_x28_spares``                 layouts                    ``521eae2``,
-                                                                        ``v1.3``
-1.2      ``egid_tile_x28``,          891 ps  a whole synthesis and      ``release_1_2``,
-         ``egid_x28``                        layout inside the 1.1      ``2d94f84``,
-                                             outlines                   ``v1.2``
-1.1      ``egid_floor``, with the    960 ps  a functional ECO on the    ``release_1_1``,
-         1.0 tile                            routed 1.0 top             ``2c37b5e``,
-                                                                        ``v1.1``
-1.0      ``egid_tile``, ``egid``     960 ps  the whole flow from the    ``release_1_0``,
-                                             frozen RTL                 ``8e9be18``,
-                                                                        ``v1.0``
-=======  ==========================  ======  =========================  ===============
+=======  ============================  ======  =========================  ===============
+release  levels                        clock   made as                    release run,
+                                                                          commit, tag
+=======  ============================  ======  =========================  ===============
+1.6      ``egid_x28_gated``            891 ps  a metal-only change on     ``release_1_6``,
+                                               the routed 1.5 top         ``67e6394``,
+                                                                          ``v1.6``
+1.5      ``egid_x28_gated``            891 ps  a base-layer ECO on the    ``release_1_5``,
+                                               routed 1.4 top             ``3a898a9``,
+                                                                          ``v1.5``
+1.4.1    ``egid_x28_scores_timeout``   891 ps  a metal-only change on     ``v1.4.1``
+                                               the routed 1.4 top
+1.4      ``egid_x28_scores``           891 ps  a metal-only change on     ``release_1_4``,
+                                               the routed 1.3 top         ``a43484e``,
+                                                                          ``v1.4``
+1.3.1    ``egid_x28_spares_timeout``   891 ps  a metal-only change on     ``v1.3.1``
+                                               the routed 1.3 top
+1.3      ``egid_tile_x28_spares``,     891 ps  an ECO on the routed 1.2   ``release_1_3``,
+         ``egid_x28_spares``                   layouts                    ``521eae2``,
+                                                                          ``v1.3``
+1.2.1    ``egid_x28_timeout``          891 ps  two cells added on the     ``v1.2.1``
+                                               routed 1.2 top, and a
+                                               change in metal
+1.2      ``egid_tile_x28``,            891 ps  a whole synthesis and      ``release_1_2``,
+         ``egid_x28``                          layout inside the 1.1      ``2d94f84``,
+                                               outlines                   ``v1.2``
+1.1.1    ``egid_floor_timeout``,       960 ps  two cells added on the     ``v1.1.1``
+         with the 1.0 tile                     routed 1.1 top, and a
+                                               change in metal
+1.1      ``egid_floor``, with the      960 ps  a functional ECO on the    ``release_1_1``,
+         1.0 tile                              routed 1.0 top             ``2c37b5e``,
+                                                                          ``v1.1``
+1.0      ``egid_tile``, ``egid``       960 ps  the whole flow from the    ``release_1_0``,
+                                               frozen RTL                 ``8e9be18``,
+                                                                          ``v1.0``
+=======  ============================  ======  =========================  ===============
+
+Releases 1.1.1 to 1.4.1
+-----------------------
+
+Releases 1.1.1, 1.2.1, 1.3.1 and 1.4.1 are the tops of releases 1.1 to 1.4
+with the cluster event timeout of release 1.6 (the specification, section
+Pairing by bunch-crossing number). Every other function at the ports is
+that of the release each mends. Each is a change on the routed top of its
+release, and at integration its views take the place of that top's, as
+1.6's took those of 1.5 (the integration notes, section Releases 1.1.1 to
+1.4.1). The tiles are those of 1.1 to 1.4 as released. Each change is built
+in the folder ``timeout/`` below the build of its release's top
+(``build/egid_floor/timeout/`` for 1.1.1, and the same below
+``egid_x28``, ``egid_x28_spares`` and ``egid_x28_scores``), with its
+settings and pin table in the same folder under ``flow/``, so that the
+released layout keeps rebuilding beside it. The README, section Current releases,
+gives the targets against the measured results.
+
+What changed in 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Four new sign-off levels, ``egid_floor_timeout`` (1.1.1),
+  ``egid_x28_timeout`` (1.2.1), ``egid_x28_spares_timeout`` (1.3.1) and
+  ``egid_x28_scores_timeout`` (1.4.1). Their modules, clock, modes and
+  ports keep their 1.1 names.
+- The RTL of 1.1, which 1.2 and 1.3 share, and that of 1.4 take the RTL
+  patch of 1.6 (``eco/timeout/rtl.patch``). The 1.4 family takes 1.6's
+  model patch as well. Two hunks of that patch do not apply to the 1.1
+  model, so the 1.1 family has a model patch of its own for the same rule
+  (``eco/timeout/floor/model.patch``). The 1.1 family is synthesized with
+  the settings of 1.1 for 1.1.1 and with those of the grade for 1.2.1 and
+  1.3.1, and the 1.4 family with the grade's.
+- On the 1.3 and 1.4 tops an inverter and a NAND2 of spare group 5 build
+  the enable ``load_pending | ~clu_ready`` for the scheduler's timeout
+  gate, with the pin table of 1.6. The 1.1 and 1.2 tops have no spares, so
+  a first stage (``flow/timeout/cells.tcl``) adds an ``INVx2`` and a
+  ``NAND2x1`` (LVT) on filler sites between the load sequencer and the
+  cluster feeder and fills the freed sites again. The stages of 1.6 then
+  move the pins, cut the old branch and route the changed nets on M2 to
+  M4 (run ``timeout_mends``). Four nets change on 1.1.1 and 1.2.1 and six
+  on 1.3.1 and 1.4.1, where the spares' inputs also leave their tie nets.
+- Each level's sign-off configuration includes the locked limits of the
+  release that it mends, those of ``egid`` for 1.1.1 and those of
+  ``egid_x28`` for the others. It holds the change to the routed top that
+  it starts from (ports, pins, pin order, outline, placement, clock tree
+  and every wire and via from V4 up, and the base layers on 1.3.1 and
+  1.4.1), and sets the change's own targets: two cells added on 1.1.1 and
+  1.2.1 and none on 1.3.1 and 1.4.1, none removed, moved or resized, and
+  at most twice the nets that the change rewires. Equivalence compares the
+  changed netlist with the mended RTL.
+- In each level's bench list case ``loadwait`` takes the place of the stall
+  run, which stays in the level's extra bench. The case fails on the RTL
+  of 1.1, 1.2 and 1.4 with 24 mismatched candidates and passes on the
+  mended RTL, and the timeout's edges come out as the specification gives
+  them on the RTL of 1.1.1 and of 1.4.1 (run ``timeout_mends``).
+- ``make signoff`` builds the four changes after the 1.6 top, holds their
+  routed DEFs to their digests (``make release-1.1.1-check`` to
+  ``release-1.4.1-check``), signs them off after the other tops and runs
+  their project checks. ``make handoff`` writes their views in the place
+  of those of 1.1 to 1.4.
+- CI runs both families' model tests and case checks, ``loadwait`` on the
+  RTL of 1.1, 1.2 and 1.4 and on the mended RTL, the timeout's edges and
+  the four-state reset check of both families, and sign-off's early check
+  of the 1.1.1, 1.2.1 and 1.4.1 netlists.
+
+Targets and results of 1.1.1 to 1.4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each release keeps every target of the release that it mends and adds the
+change's own, and the README's table gives the change's targets against
+the measured results. The layout run (``timeout_mends``) gave these
+figures, from the layout tool's extraction, at the timeout's gate and over
+the whole top in the functional mode, each against the release's own top
+in parentheses. The integration notes (section Releases 1.1.1 to 1.4.1)
+give the ``clu_ready`` output path.
+
+==================================  ===========  ===========  ===========  =============
+figure                              1.1.1        1.2.1        1.3.1        1.4.1
+==================================  ===========  ===========  ===========  =============
+fillers removed / added             4 / 3        3 / 8        none         none
+spares used                         none         none         2 of 360     4 of 360, 2
+                                                                           of them 1.4's
+routing statements removed / added  15 / 46      9 / 74       12 / 65      12 / 65
+timeout input of the scheduler's    +420.0 ps    +194.8 ps    +195.7 ps    +195.7 ps
+AND3, setup at SS                   (+482.3 ps)  (+312.3 ps)  (+312.3 ps)  (+312.3 ps)
+timeout input of the scheduler's    +34.9 ps     +50.3 ps     +50.3 ps     +50.3 ps
+AND3, hold at FF                    (+43.4 ps)   (+56.2 ps)   (+56.2 ps)   (+56.2 ps)
+worst setup slack of the top, SS    +23.7 ps     +15.1 ps     +15.8 ps     +15.8 ps
+                                    (+23.7 ps)   (+15.2 ps)   (+15.8 ps)   (+15.8 ps)
+worst hold slack of the top, FF     +4.7 ps      +6.2 ps      +4.6 ps      +4.6 ps
+                                    (+4.7 ps)    (+6.2 ps)    (+4.6 ps)    (+4.6 ps)
+==================================  ===========  ===========  ===========  =============
+
+The grade tile's starting utilization, 59.6% against 58%, stays missed in
+1.2.1 to 1.4.1, whose tiles are those of 1.2 and 1.3 (section `Targets and
+results of 1.2`_).
 
 Release 1.6
 -----------
@@ -53,8 +161,8 @@ change (the integration notes, section Release 1.6). The RTL and model
 changes are patches in ``eco/timeout/``, applied after those of 1.5, and the
 change's pin table and settings are in ``flow/egid_x28_gated/timeout/``.
 The 1.5 layout is built in ``build/egid_x28_gated/`` and 1.6's in
-``build/egid_x28_gated/timeout/``. The README, section Release 1.6, gives
-its targets against the measured results.
+``build/egid_x28_gated/timeout/``. The README, section Current releases,
+gives its targets against the measured results.
 
 What changed in 1.6
 ~~~~~~~~~~~~~~~~~~~
@@ -651,31 +759,32 @@ closure's clean rebuild and the release run, with its hand-off views in run
 Known faults
 ------------
 
-Cluster stream held for good, releases 1.0 to 1.5
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Cluster stream held for good, tops of 1.0 and 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Releases 1.0 to 1.5 can hold the cluster stream for good. Take a reset and a
-finished load, with ``trk_valid`` low throughout. Four cluster event headers
-(bunch crossings 10 to 13, item count 0) are accepted, and a load command is
-then offered and held. The four waiting cluster events hold every cluster
-slot, and these releases run the timeout only while a load command is pending,
-which it never is, since the command is not accepted. ``clu_ready`` therefore
-stays low for good, no event is dropped and ``lost_clu`` never counts. Only a
-track header or a reset moves the cluster stream again.
+The tops of releases 1.0 and 1.5, and those of releases 1.1 to 1.4 as
+released, can hold the cluster stream for good. None of them goes to chip
+integration. The 1.0 and 1.5 tops are kept only as the bases of 1.1 and
+1.6, and the tops of 1.1.1 to 1.4.1 take the place of those of 1.1 to 1.4.
+The delivered releases, 1.1.1 to 1.4.1 and 1.6, do not have the fault.
 
-If you use one of these releases, free the stream with a track header or a
-reset. A controller should not send a load command behind cluster events whose
-tracks will not come. At the end of a run, for example, send the load only
-after the track stream has delivered its events, or reset the block first.
+Take a reset and a finished load, with ``trk_valid`` low throughout. Four
+cluster event headers (bunch crossings 10 to 13, item count 0) are
+accepted, and a load command is then offered and held. The four waiting
+cluster events hold every cluster slot, and these tops run the timeout only
+while a load command is pending, which it never is, since the command is
+not accepted. ``clu_ready`` therefore stays low for good, no event is
+dropped and ``lost_clu`` never counts. Only a track header or a reset moves
+the cluster stream again.
 
-These releases also start the timeout's count one edge later than release
-1.6, at the edge after the one that accepts the load command. A track header
-accepted 511 cycles after that command's edge therefore still pairs, and one
-at 512 does not.
+These tops also start the timeout's count one edge later than the
+specification gives it (section Pairing by bunch-crossing number), at the
+edge after the one that accepts the load command. A track header accepted
+511 cycles after that command's edge therefore still pairs, and one at 512
+does not.
 
-Release 1.6 mends the fault. Its timeout also runs while ``clu_ready`` is low,
-so in the case above the oldest event is dropped about 512 cycles after the
-fourth header and the load then goes ahead (the specification, section Pairing
-by bunch-crossing number, and the interface description, section Where
-requests meet). Case ``loadwait`` of the top's bench runs this case and fails
-on release 1.5 (the design review, row 42).
+Case ``loadwait`` of the top's bench runs the case above. It fails on the
+RTL of 1.1, 1.2, 1.4 and 1.5 with 24 mismatched candidates and passes on
+that of 1.1.1 to 1.4.1 and 1.6, and the timeout's edges come out as stated
+on each (runs ``timeout_edges_1_6`` and ``timeout_mends``, and the design
+review, rows 42 and 43).

@@ -37,7 +37,10 @@ release 1.4.
 Release 1.6 lets the cluster event timeout run while ``clu_ready`` is low as
 well as while a load command is pending (see `Pairing by bunch-crossing
 number`_). It was made in the metal layers alone on the routed top of
-release 1.5, with two of its spare cells.
+release 1.5, with two of its spare cells. Releases 1.1.1, 1.2.1, 1.3.1 and
+1.4.1 make the same change on the routed tops of releases 1.1 to 1.4. The
+1.3 and 1.4 tops give it two spare cells, and the 1.1 and 1.2 tops, which
+have no spares, get two added cells on filler sites.
 
 Streams and words
 -----------------
@@ -163,20 +166,24 @@ every candidate word of the paired event and are then cleared, so an event
 reports the events lost between it and the previous paired event in stream
 order.
 
-From release 1.6, a cluster event at the head of its queue, with no track
-event waiting, is dropped once it has stayed so for 512 cycles while a load
-command is pending or while ``clu_ready`` is low. It is counted in
-``lost_clu`` of the next paired event, as if a newer track header had shown
-the mismatch. Cluster events whose tracks never come can therefore hold
-neither a load nor the cluster stream for good. The same drop also happens
-when the track stream stalls for more than 512 cycles while the cluster stream
-is held. The timeout lies above the largest offset between the streams that
-the regionizer produces (see `Latency and throughput`_), so under its rule no
-event that would pair is lost by it. The release notes (section Known faults)
-give the timeout of releases 1.0 to 1.5.
+A cluster event at the head of its queue, with no track event waiting, is
+dropped once it has stayed so for 512 cycles while a load command is
+pending or while ``clu_ready`` is low. It is counted in ``lost_clu`` of the
+next paired event, as if a newer track header had shown the mismatch.
+Cluster events whose tracks never come can therefore hold neither a load nor
+the cluster stream for good. The same drop also happens when the track
+stream stalls for more than 512 cycles while the cluster stream is held.
+The timeout lies above the largest offset between the streams that the
+regionizer produces (see `Latency and throughput`_), so under its rule no
+event that would pair is lost by it.
 
-The edges of release 1.6 are these. A header is waiting from the edge after
-the one that accepts it. A comparison of the two oldest events ends at the
+This timeout, with the edges below, is that of releases 1.1.1 to 1.4.1 and
+1.6. Releases 1.0 and 1.5, and releases 1.1 to 1.4 as first built, run it
+only while a load command is pending and start its count one edge later
+(the release notes, section Known faults).
+
+The edges are these. A header is waiting from the edge after the one that
+accepts it. A comparison of the two oldest events ends at the
 third edge after both are waiting, so a track header that meets a waiting
 cluster event is compared at the fourth edge after its own. A pairing also
 waits until the event paired before it has started. The count starts at the
@@ -188,7 +195,9 @@ header is accepted at least two edges before that edge. With a cluster event
 waiting at the head, a track header accepted 510 cycles after the edge that
 accepts the load command therefore still pairs, and one at 511 does not. After
 a pairing, a new track header still pairs when accepted up to 514 cycles after
-the pairing header (run ``timeout_edges_1_6``).
+the pairing header (run ``timeout_edges_1_6`` on the 1.6 RTL, and run
+``timeout_mends`` on the RTL of 1.1.1, which 1.2.1 and 1.3.1 share, and of
+1.4.1).
 
 Configuration
 -------------
@@ -1443,11 +1452,27 @@ as they are. Each names the run under ``runs/`` that shows it.
   floor-reset and not-loaded runs, and the bench prints, but does not
   require, the words taken in the first cycle after each reset (run
   ``signoff_record_1_4``).
-- In the 1.6 level's bench, case ``loadwait`` takes the place of the stall
-  run in the design's list of at most twelve. The stall run stays in the
-  extra bench with the clock gate checker, which sign-off does not count at
-  a release (run ``signoff_record_1_6``).
+- In the benches of 1.6 and of 1.1.1 to 1.4.1, case ``loadwait`` takes the
+  place of the stall run in the design's list of at most twelve. The stall
+  run stays in each level's extra bench, which sign-off does not count at a
+  release (run ``signoff_record_1_6``, and the design files of 1.1.1 to
+  1.4.1).
 - The timeout's edges are measured on the RTL only, with a load command
   pending. The timeout while ``clu_ready`` is low with no load command
   accepted is run only by case ``loadwait``, which checks its candidates but
-  not its edges (run ``timeout_edges_1_6``).
+  not its edges (runs ``timeout_edges_1_6`` and ``timeout_mends``).
+- Of the edge check's eight offsets, only one (a track header 511 cycles
+  after the load command) has a different outcome under the two timeouts,
+  so the check tells a mended RTL from an unmended one at that offset alone
+  (runs ``timeout_edges_1_6`` and ``timeout_mends``).
+- The function checks of 1.3.1 are the runs of 1.2.1, since both levels
+  share the design file and the netlist (run ``timeout_mends``).
+- The runs on the RTL of 1.1, 1.2 and 1.4 hold that RTL to be the unmended
+  one only by the absence of the name ``cluster_held`` from its scheduler
+  (``scripts/function_timeout.mk``).
+- The 1.1 family's generator writes case ``loadwait`` with a title line of
+  its own, so CI compares it with the committed case from the second line on
+  (run ``timeout_mends``).
+- CI runs sign-off's early check of the 1.1.1, 1.2.1 and 1.4.1 netlists but
+  not the function group (lock, design, bench) of the four levels of 1.1.1
+  to 1.4.1, which only ``make signoff`` runs (``scripts/ci.sh``).
