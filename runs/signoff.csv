@@ -138,7 +138,7 @@ egid_x28_scores_timeout,exceptions,4
 egid_x28_scores_timeout,hold_slack_ns,0.014129
 egid_x28_scores_timeout,max_delays_ns,0.48
 egid_x28_scores_timeout,period_ns,0.891
-egid_x28_scores_timeout,power_mw,109.985
+egid_x28_scores_timeout,power_mw,220.353
 egid_x28_scores_timeout,setup_slack_ns,0.05604
 egid_x28_scores_timeout,synth_cells,8282
 egid_x28_scores_timeout,timed_endpoints,18470
@@ -168,7 +168,7 @@ egid_x28_spares_timeout,exceptions,4
 egid_x28_spares_timeout,hold_slack_ns,0.014129
 egid_x28_spares_timeout,max_delays_ns,0.48
 egid_x28_spares_timeout,period_ns,0.891
-egid_x28_spares_timeout,power_mw,109.985
+egid_x28_spares_timeout,power_mw,220.353
 egid_x28_spares_timeout,setup_slack_ns,0.05604
 egid_x28_spares_timeout,synth_cells,8275
 egid_x28_spares_timeout,timed_endpoints,18470
