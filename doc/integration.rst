@@ -1258,7 +1258,9 @@ section says otherwise.
 Each is a drop-in for the release that it mends and for 1.1. The ports,
 the abstract, the pin order, the outline, the scan chains, the clock tree
 and the placement of every cell of that release are unchanged, and so are
-the latency and the throughput. Only the timeout rule changes at the ports.
+the latency and the throughput (sign-off's frozen check against each
+release's top, run ``signoff_record_1_x_1``). Only the timeout rule changes
+at the ports.
 
 Replace the top's views of 1.1, 1.2, 1.3 or 1.4 in your chip with those of
 1.1.1, 1.2.1, 1.3.1 or 1.4.1, and keep the tile's views.

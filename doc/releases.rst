@@ -146,6 +146,15 @@ The grade tile's starting utilization, 59.6% against 58%, stays missed in
 1.2.1 to 1.4.1, whose tiles are those of 1.2 and 1.3 (section `Targets and
 results of 1.2`_).
 
+Sign-off with ``--record`` in the working build (run
+``signoff_record_1_x_1``) gave ``SIGNOFF PASS`` on all four levels. Setup
+slack at SS is +110.3, +56.0, +56.0 and +56.0 ps and hold slack at FF
++10.8, +14.4, +14.1 and +14.1 ps, equal to the releases' but for 1.2.1's
+setup, 3.0 ps lower than 1.2's (+59.0 ps). Power on the workload run, the
+static drop and the mutant scores equal the releases'. The frozen check
+held each change to its release's top, and equivalence with the mended
+RTL passed.
+
 Release 1.6
 -----------
 
