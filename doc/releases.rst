@@ -112,7 +112,8 @@ What changed in 1.1.1 to 1.4.1
 - CI runs both families' model tests and case checks, ``loadwait`` on the
   RTL of 1.1, 1.2 and 1.4 and on the mended RTL, the timeout's edges and
   the four-state reset check of both families, and sign-off's early check
-  of the 1.1.1, 1.2.1 and 1.4.1 netlists.
+  of 1.1.1, 1.2.1, 1.3.1 and 1.4.1 on their synthesized netlists (1.3.1 on
+  the one that it shares with 1.2.1).
 
 Targets and results of 1.1.1 to 1.4.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1473,6 +1473,6 @@ as they are. Each names the run under ``runs/`` that shows it.
 - The 1.1 family's generator writes case ``loadwait`` with a title line of
   its own, so CI compares it with the committed case from the second line on
   (run ``timeout_mends``).
-- CI runs sign-off's early check of the 1.1.1, 1.2.1 and 1.4.1 netlists but
-  not the function group (lock, design, bench) of the four levels of 1.1.1
-  to 1.4.1, which only ``make signoff`` runs (``scripts/ci.sh``).
+- CI runs sign-off's early check of the four levels of 1.1.1 to 1.4.1 on
+  their synthesized netlists, but not their function group (lock, design,
+  bench), which only ``make signoff`` runs (``scripts/ci.sh``).

@@ -182,7 +182,8 @@ layout_1_0() {
 # 1.2 layout CI does not route, on its synthesized netlist. The 1.4 top and
 # the level of 1.5 and 1.6, whose ECO layouts CI does not build either, get
 # it on their own synthesized netlists, with the spares tile's views, and so
-# do 1.2.1 and 1.4.1. The 1.3.1 top shares 1.2.1's netlist and constraints.
+# do 1.2.1, 1.3.1 and 1.4.1. The 1.3.1 level reads the netlist that it
+# shares with 1.2.1, with its own configuration and the spares tile's views.
 layout_x28() {
   check tile_x28_place make egid_tile_x28-place
   check tile_x28_layout_check make egid_tile_x28-check
@@ -209,6 +210,8 @@ layout_x28() {
   check timeout_synth make egid_x28_timeout-synth egid_x28_scores_timeout-synth
   check x28_timeout_early signoff run signoff/egid_x28_timeout.toml --early build/egid_x28/timeout/synth.v \
     --out build/ci/signoff_x28_timeout_early -j "$THREADS"
+  check spares_timeout_early signoff run signoff/egid_x28_spares_timeout.toml --early build/egid_x28/timeout/synth.v \
+    --out build/ci/signoff_x28_spares_timeout_early -j "$THREADS"
   check scores_timeout_early signoff run signoff/egid_x28_scores_timeout.toml --early build/egid_x28_scores/timeout/synth.v \
     --out build/ci/signoff_x28_scores_timeout_early -j "$THREADS"
 }
