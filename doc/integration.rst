@@ -1469,8 +1469,9 @@ Sign-off coverage
 - Sign-off's drc windows reach the 1.4 change from x = 297 to 318 um. The
   last 4 um of the match bit's new net and the cut at its gate were checked
   only by the router's own rule check (run ``signoff_record_1_4``).
-- CI runs its groups side by side and takes 12 to 23 minutes, near its aim
-  of 20, depending on what else the machine runs. The spares tile's early
+- CI runs its groups side by side and takes 14 minutes alone on the
+  machine (84 checks at commit 5aca282) and up to 39 when sign-off runs
+  share it (83 checks at commit 8a404ba), against its aim of 20. The spares tile's early
   check on its DEF takes 3 minutes of it (the release notes, sections
   Release run of 1.2 and Release run of 1.3, give the measured runs).
 
